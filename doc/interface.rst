@@ -1,0 +1,331 @@
+Accentor-ILV interface
+======================
+
+This manual gives what is seen at the ports and in the registers of
+``accentor_ilv``: enough to verify the block from outside. The data formats and
+the alignment procedure are in :doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``lclk0`` .. ``lclk3``
+     - in
+     - 1
+     - 
+     - west, band i
+     - recovered clock of host lane i
+   * - ``lane_rst_n0`` .. ``lane_rst_n3``
+     - in
+     - 1
+     - asynchronous
+     - west, band i
+     - reset of lane front end i, active low
+   * - ``host_data0`` .. ``host_data3``
+     - in
+     - 100
+     - ``lclk`` i
+     - west, band i
+     - host word, sampled on every rising edge
+   * - ``ft_out``
+     - out
+     - 416
+     - ``cclk``
+     - west
+     - receive-path feedthrough output
+   * - ``cclk``
+     - in
+     - 1
+     - 
+     - east, mid-height
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - east, mid-height
+     - core reset, active low
+   * - ``ft_in``
+     - in
+     - 416
+     - ``cclk``
+     - east
+     - receive-path feedthrough input
+   * - ``line_data0``, ``line_data1``
+     - out
+     - 200
+     - ``cclk``
+     - east, south and north halves
+     - line words of line lanes 0 and 1
+   * - ``line_valid``
+     - out
+     - 1
+     - ``cclk``
+     - east
+     - both line words carry data
+   * - ``cfg_in_data``, ``cfg_in_valid``
+     - in
+     - 32, 1
+     - ``cclk``
+     - east, mid-height
+     - request stream
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - ``cclk``
+     - east, mid-height
+     - request stream ready
+   * - ``cfg_out_data``, ``cfg_out_valid``
+     - out
+     - 32, 1
+     - ``cclk``
+     - east, mid-height
+     - response stream
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - ``cclk``
+     - east, mid-height
+     - response stream ready
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - 
+     - north
+     - scan shift enable, scan mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - chain's own clock
+     - north
+     - scan chain inputs and outputs
+
+Every input is registered before any logic and every output comes from a
+register, except ``cfg_in_ready``, ``cfg_out_valid`` and ``line_valid``, which are also gated by
+the core reset. No path runs from an input to an output without a register.
+``scan_mode`` and ``scan_en`` are 0 in functional operation.
+
+Streams
+-------
+
+Both configuration streams transfer a word in every ``cclk`` cycle in which
+valid and ready are both high. Valid does not depend on ready. Once valid is
+high, the word is held until it is taken.
+
+``line_valid`` is high in every cycle in which ``line_data0`` and
+``line_data1`` carry line words. Once it rises it stays high until alignment is
+lost or a reset begins. There is no back-pressure on the line words.
+
+``ft_out`` equals ``ft_in`` of two ``cclk`` cycles earlier, whatever the state
+of the resets.
+
+Configuration packets
+---------------------
+
+A request starts with a header word. Words that are not a valid header are
+dropped, so after a reset in mid-packet the parser resumes at the next header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 31:24
+     - 0xA5 in a request, 0x5A in a response
+   * - 23:20
+     - opcode: 1 write, 2 read
+   * - 19:8
+     - zero
+   * - 7:0
+     - register address
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Request words
+     - Response words
+   * - Write
+     - header, data
+     - header
+   * - Read
+     - header
+     - header, data
+
+A request header with the request code and another opcode is dropped and sets
+the malformed bit in ``ERRORS``. A write takes effect when its data word is
+accepted. Only one response is outstanding: after a request is complete,
+``cfg_in_ready`` stays low until the last word of its response has been taken.
+A write to an unmapped or read-only address has no effect and is answered as
+usual. A read of an unmapped address returns zero.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x41494C56
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - read, write
+     - 0
+     - bit 0: interleaver bypass; bit 1: write 1 to restart alignment, reads 0
+   * - 0x02
+     - ``LANE_MAP_LO``
+     - read, write
+     - 0x76543210
+     - bits 4k+3:4k: sub-stream (4h + s) for crossbar output k, k = 0 to 7
+   * - 0x03
+     - ``LANE_MAP_HI``
+     - read, write
+     - 0xFEDCBA98
+     - the same for outputs 8 to 15
+   * - 0x04
+     - ``MARKER_SPACING``
+     - read, write
+     - 278528
+     - bits 18:0: marker spacing in symbols
+   * - 0x05
+     - ``LOCK_THRESHOLDS``
+     - read, write
+     - 0x32
+     - bits 3:0: matches to lock (1 to 15); bits 7:4: misses to unlock (1 to 15)
+   * - 0x08
+     - ``STATUS``
+     - read
+     - 
+     - bits 3:0: lane locked; bit 4: aligned; bit 5: ``line_valid``; bits
+       11:8: lane in reset
+   * - 0x09
+     - ``ERRORS``
+     - read, write 1 to clear
+     - 0
+     - see below
+   * - 0x0A
+     - ``LANE_NUMBERS_LO``
+     - read
+     - 
+     - bits 4k+3:4k: lane number received on sub-stream k (host lanes 0 and 1)
+   * - 0x0B
+     - ``LANE_NUMBERS_HI``
+     - read
+     - 
+     - the same for sub-streams 8 to 15 (host lanes 2 and 3)
+   * - 0x0C
+     - ``FILL``
+     - read
+     - 
+     - bits 8h+6:8h: synchronised fill of buffer h
+
+A value of 0 in a threshold field is taken as 1. A spacing below 1,000 symbols
+is taken as 1,000. The register reads back what was written. The lane numbers
+of a host lane are meaningful only while its locked bit is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ERRORS`` bits
+     - Error
+   * - 0
+     - excess skew: an alignment attempt failed
+   * - 1
+     - marker line-up: a marker flag without flags on all sixteen sub-streams
+   * - 2
+     - marker offset: sixteen flags with unequal bit offsets
+   * - 3
+     - lane order: a crossbar output receives the wrong lane number
+   * - 7:4
+     - overflow, per host lane
+   * - 11:8
+     - underflow, per host lane
+   * - 15:12
+     - loss of lock while aligned, per host lane
+   * - 19:16
+     - lane reset while aligned, per host lane
+   * - 20
+     - malformed request header
+
+Settings in the lane domains
+----------------------------
+
+``MARKER_SPACING`` and ``LOCK_THRESHOLDS`` are carried to every front end by a
+request and acknowledge handshake. A write to either starts a transfer of both
+to all four lanes. A write that arrives while a transfer runs is sent when it
+ends, so every lane ends with the last value written. A transfer is also sent
+to a lane when its reset ends, and to all lanes when the core reset ends, with
+the values in the registers (the defaults after a core reset). A front end whose
+settings change returns to Hunt and relocks.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write to ``ERRORS`` in the cycle an error is set
+     - the error bit is set
+   * - A read of ``ERRORS`` or ``STATUS`` in the cycle a bit changes
+     - either value; the order is free
+   * - A lane-map write while aligned
+     - ``line_valid`` falls within 4 cycles and alignment restarts with the new
+       map; no error is set
+   * - A bypass write while aligned
+     - the interleaver changes at one message boundary, within 8 cycles;
+       ``line_valid`` stays high
+   * - A spacing or threshold write while aligned
+     - the lanes relock, so the loss of lock sets bits 15:12 and alignment
+       restarts
+   * - Two settings writes in consecutive cycles
+     - the lanes end with the second value
+   * - A restart bit write while aligned
+     - ``line_valid`` falls within 4 cycles and alignment restarts; no error
+   * - ``cfg_out_ready`` low
+     - the response is held; no further request is accepted after the current
+       one is complete
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Outcome
+   * - ``core_rst_n``
+     - From the edge, ``cfg_in_ready``, ``cfg_out_valid`` and ``line_valid``
+       are low. The registers return to their defaults, the interleavers and
+       the read side clear, and the defaults are sent to the lanes after the
+       reset ends. Lanes whose settings change relock. The first request word
+       offered in the first cycle after the reset synchroniser releases is
+       accepted.
+   * - ``lane_rst_n`` i
+     - Front end i loses lock and clears its write pointer, and host words are
+       ignored. If aligned, the core sets the lane reset bit, sets
+       ``line_valid`` low and realigns once lane i relocks. Other lanes keep
+       lock and set no error.
+   * - any reset
+     - ``ft_out`` keeps following ``ft_in``.
+
+The core reset synchroniser releases two ``cclk`` edges after ``core_rst_n``
+rises. A lane reset synchroniser releases two ``lclk`` edges after its reset
+rises.

@@ -1,0 +1,380 @@
+Accentor-ILV specification
+==========================
+
+Accentor-ILV is the host-to-line FEC-lane deskew and convolutional interleaver
+for one 400G flow of an 800G optical DSP. Four 800GAUI-8 host lanes enter on the
+west edge as 100-bit words, each on its own recovered clock. Together they carry
+sixteen RS(544,514) FEC lanes. The block locks to the alignment markers of every
+FEC lane, removes the skew between lanes, restores lane order, runs each of the
+two line lanes through a three-path convolutional interleaver, encodes every
+120-bit message with a (128,120) extended Hamming code, inserts pad and hands
+two 200-bit words per core cycle to the line transmitter on the east edge. A
+416-bit receive-path bus passes through the block from east to west.
+
+The block is built in ASAP7 and implemented flat as one level, ``accentor_ilv``.
+The ports, registers and configuration packets are specified in
+:doc:`interface`. The review findings against this plan and their fixes are in
+:doc:`design_review`.
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Host lane
+     - 100 bits per ``lclk``, 1.0625 GHz, 106.25 Gb/s; four FEC lanes of 25
+       bits, bit-interleaved
+   * - Line lane
+     - 200 bits per ``cclk``, 1.134375 GHz, 226.875 Gb/s; eight FEC lanes
+   * - Frequency relation
+     - ``cclk`` is locked to the host lanes at 363/340
+   * - Buffer reads
+     - one row of every buffer together, in 340 of every 363 ``cclk`` cycles
+   * - Alignment marker spacing
+     - 278,528 symbols (2,785,280 bits) per FEC lane, held in a register
+   * - Interleaver word
+     - 40 bits (four 10-bit RS symbols); a message is three words
+   * - Pad
+     - 8 bits after every 68 codewords of each line lane
+   * - Whole pattern
+     - 1,089 ``cclk`` cycles, 1,020 reads, 1,700 codewords, 25 pads per line lane
+
+The output carries 2 x 200 bits x 1.134375 GHz = 453.75 Gb/s, of which 425 Gb/s
+is host data. The pad makes up the difference exactly:
+(68 x 128 + 8) / (68 x 120) = 363/340.
+
+Bit order
+---------
+
+Bit 0 of every bus is the first bit in time. In a host word, bit ``4k + s``
+is bit ``k`` of sub-stream ``s`` (``s`` = 0 to 3, ``k`` = 0 to 24). A 10-bit
+symbol, a 40-bit word, a 120-bit message, a 128-bit codeword and a 200-bit line
+word are each sent from bit 0 upwards.
+
+Alignment markers
+-----------------
+
+Every FEC lane carries a 120-bit alignment marker once per marker period. The
+marker layout follows the 400GBASE-R alignment markers (IEEE 802.3, clause 119,
+alignment marker mapping): CM0, CM1, CM2, UP0, CM3, CM4, CM5, UP1, UM0, UM1,
+UM2, UP2, UM3, UM4, UM5, eight bits each, CM0 first and each byte least
+significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Marker bits
+     - Use in this block
+   * - CM0 to CM2
+     - 0 to 23
+     - matched: 0x9A, 0x4A, 0x26
+   * - CM3 to CM5
+     - 32 to 55
+     - matched: 0x65, 0xB5, 0xD9
+   * - UM0
+     - 64 to 71
+     - lane number in bits 3:0
+   * - all others
+     - 
+     - not checked
+
+A marker is recognised when all 48 common bits match. The lane number of a FEC
+lane is UM0 bits 3:0 of the marker at which it locks. The per-lane unique bytes
+of the standard are not decoded, so the lane number is the project's own field.
+
+The spacing is held in ``MARKER_SPACING`` in symbols. The default of 278,528
+symbols is 111,411 words of 25 bits plus 5 bits, so a marker's bit offset within
+its word moves by 5 bits from one period to the next. Tests shorten the spacing.
+It must be a multiple of 10 bits, which every setting in symbols is, and at
+least 1,000 symbols.
+
+Lane front end
+--------------
+
+Each host lane has its own front end on its own ``lclk``. It registers the host
+word, splits it into four sub-streams of 25 bits and runs, for each sub-stream,
+marker lock, a bit slip of 0 to 24 and a word delay of 0 to 3. Every ``lclk``
+cycle it writes one 128-bit row into its elastic buffer.
+
+Marker lock
+~~~~~~~~~~~
+
+Each sub-stream has its own lock state machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Behaviour
+   * - Hunt
+     - All 25 bit positions of every word are searched for the common bits. A
+       match starts tracking at that position and moves to Verify with a count
+       of one.
+   * - Verify
+     - At each tracked position, one marker spacing later, a match increments
+       the count and a miss returns to Hunt. When the count reaches the lock
+       threshold, the sub-stream is locked.
+   * - Locked
+     - A match clears the miss count and a miss increments it. When the miss
+       count reaches the unlock threshold, the sub-stream returns to Hunt.
+
+The lock and unlock thresholds are in ``LOCK_THRESHOLDS``. A host lane is
+locked when all four of its sub-streams are locked. While a sub-stream is
+locked, the marker flag and bit offset in its rows come from the tracked
+position, not from the match, so a marker with bit errors below the unlock
+threshold passes unnoticed. A change of spacing or thresholds received from the
+core returns all four sub-streams to Hunt.
+
+Re-slip and word delay
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each sub-stream's output word is 25 bits of its stream starting at its slip
+position. A re-slip request from the core is applied at the next tracked marker
+of each sub-stream: the slip is set so that the marker starts at bit 0 of an
+output word. The front end notes in which ``lclk`` cycle each of its four
+re-slipped markers appeared. Once all four have appeared, each sub-stream is
+delayed by the number of words by which it is early, so that all four markers
+leave in the same row. A spread of more than three words is reported as a slip
+error, which the core treats as excess skew.
+
+The bit slip and word delays change only at a re-slip. Afterwards the marker of
+the period ``m`` periods later leaves at bit offset ``(10 x m x S) mod 25`` of
+its word, where ``S`` is the spacing in symbols, on all sixteen FEC lanes alike.
+
+Row format
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row bits
+     - Contents
+   * - 25s + 24 : 25s
+     - output word of sub-stream ``s`` (``s`` = 0 to 3), bit 0 first in time
+   * - 100 + s
+     - marker flag of sub-stream ``s``: a tracked marker starts in this word
+   * - 108 + 5s : 104 + 5s
+     - bit offset of that marker, 0 to 24
+   * - 127 : 124
+     - zero
+
+A lane reset clears the front end: no sub-stream is locked, slip and delays are
+zero and the write pointer returns to zero. Host words are ignored during a
+lane reset.
+
+Elastic buffer
+--------------
+
+Each host lane writes a 64-row by 128-bit buffer built from two 64 x 64
+two-clock macros. The write side runs on ``lclk`` and the read side on ``cclk``.
+Both pointers are 7-bit counters carried across as Gray code through three-flop
+synchronisers. The fill seen by the core is its synchronised copy of the write
+pointer minus its read pointer. The write side counts the fill against its
+synchronised copy of the read pointer.
+
+While the write side's lane is locked, a row that finds the buffer full (64
+rows) is dropped and the lane's overflow flag is set. The flag stays set until
+the next re-slip request. A read with a synchronised fill of zero while aligned
+is an underflow.
+
+Deskew and read pattern
+-----------------------
+
+The core reads the buffers in two ways. While not aligned, each read pointer
+follows its own write pointer: a row is read whenever the synchronised fill is
+not zero, and a fill above 8 rows moves the read pointer to the write pointer in
+one step. Once aligned, all four buffers are read together, one row each, at
+the cycles given by the rate accumulator.
+
+Alignment
+~~~~~~~~~
+
+Alignment runs as below. A failed step restarts it from the beginning.
+
+#. Wait until all four host lanes are locked.
+#. Wait for a row with a marker flag on any lane, then for 64 further rows
+   with no marker flag on any lane. Markers of one period then lie behind the
+   core on every lane, so the next marker on every lane belongs to the same
+   period.
+#. Send a re-slip request to all four lanes.
+#. Read each buffer until the row at its head has all four marker flags set at
+   bit offset 0, then hold that buffer.
+#. When all four buffers are held, wait until the smallest synchronised fill is
+   at least 6 rows, which is 9 to 10 rows in the buffer after the synchroniser
+   delay. The block is then aligned and the rate accumulator starts.
+
+During steps 4 and 5, a synchronised fill above 56 rows on any lane, an
+overflow, or a slip error ends the attempt and sets the excess skew error. The
+buffer is 64 rows deep. The largest legal skew, 43 ns between host lanes, is 46
+rows, and the word delay inside a front end adds 3. When the latest lane holds
+10 rows, the earliest holds at most 59. The write side sees the read pointer 2
+to 4 rows late through its synchroniser, so it counts at most 63.
+
+Rate accumulator
+~~~~~~~~~~~~~~~~
+
+The rate accumulator starts at 0 in the first cycle after alignment. In every
+cycle it adds 340. When the sum reaches 363, 363 is subtracted and the four
+buffers are read in that cycle. Reads are counted in pairs from the first read
+after alignment, which reads the four marker rows. The first read of every
+pair is an even read.
+
+Checks while aligned
+~~~~~~~~~~~~~~~~~~~~
+
+At every read, the four rows are compared.
+
+* A marker flag on any of the sixteen sub-streams must come with marker flags on
+  all sixteen (marker line-up error otherwise).
+* The sixteen bit offsets of such a row must be equal (marker offset error
+  otherwise).
+* At such a row, crossbar output ``k`` must receive lane number ``k`` through
+  the lane map (lane order error otherwise).
+* The synchronised fill must not be zero (underflow error).
+
+The loss of lock on any lane, an overflow on any lane, a lane reset or any of
+the errors above sets the matching sticky bit in ``ERRORS``, sets
+``line_valid`` low and restarts alignment. A lane-map write also restarts
+alignment, without an error.
+
+Lane crossbar
+-------------
+
+The sixteen sub-streams are numbered ``4h + s`` by host lane ``h`` and
+sub-stream ``s``. Crossbar output ``k`` takes the sub-stream that the lane map
+names for it. Outputs 0 to 7 feed line lane 0 and outputs 8 to 15 line lane 1.
+With the lane map set correctly, output ``k`` carries FEC lane ``k``.
+
+Symbol mapper
+-------------
+
+Each line lane forms 40-bit words from its eight FEC lanes over each pair of
+reads. The pair gives every FEC lane ``j`` (``j`` = 0 to 7, output ``8l + j``)
+50 bits, or five symbols ``S(j,0)`` to ``S(j,4)``, where ``S(j,t)`` is bits
+``10t`` to ``10t + 9`` of the 50. Symbol ``S(j,2)`` is split between the reads.
+The words are made in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Symbols, in order
+     - Words
+   * - even
+     - ``S(0,0)`` ... ``S(7,0)``, ``S(0,1)`` ... ``S(7,1)``
+     - 4
+   * - odd
+     - ``S(0,2)`` ... ``S(7,2)``, ``S(0,3)`` ... ``S(7,3)``, ``S(0,4)`` ... ``S(7,4)``
+     - 6
+
+Symbol ``i`` of a word takes word bits ``10i`` to ``10i + 9``. Every three
+consecutive words make a message, word ``w`` in message bits ``40w`` to
+``40w + 39``. Words left over are carried to the next read. The first message
+starts with the first word of the first read after alignment, whose four marker
+rows begin the FEC lanes' markers. Messages are numbered from 0 there.
+
+Convolutional interleaver
+-------------------------
+
+Each line lane has a convolutional interleaver as in the generic convolutional
+interleaver with P = 3 and D = 124 (Inner code convolutional interleaver
+latency trade-offs, generic representation of the per-lane interleaver). Output
+message ``k`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output word
+     - Source
+   * - 0
+     - word 0 of input message ``k - 248``
+   * - 1
+     - word 1 of input message ``k - 124``
+   * - 2
+     - word 2 of input message ``k``
+
+A source message numbered below zero gives a word of zeros. With interleaver
+bypass set, output message ``k`` is input message ``k``. The delay lines are
+written in both settings, so a change of the setting takes effect at one
+message boundary and every output message follows exactly one setting. A far-end
+deinterleaver sees up to 248 messages after the change that mix both settings.
+
+The longest path is 248 messages of 120 bits at 212.5 Gb/s, or 140.05 ns on
+average and up to 141.0 ns for one word after cycle quantisation. This is above
+the specification's 140 ns for the longest path. The 248-word depth is kept and
+the time is listed as open.
+
+Each delayed path is stored in its own single-port 64 x 256 bank, six words to
+a row. ``ACCUMULATION_ROWS`` (1 to 4, 2 in the product) sets how many rows of
+write accumulation each path has. At one row, a two-word spill register holds
+the words that arrive in the cycle in which a row completes, and the completed
+row is written in that cycle ahead of any read.
+
+Extended Hamming encoder
+------------------------
+
+Each message ``d[119:0]`` becomes codeword ``c[127:0]``:
+
+* ``c[119:0] = d[119:0]``;
+* ``c[120 + i]``, for ``i`` = 0 to 6, is the exclusive OR of every ``d[j]``
+  whose column value ``h(j)`` has bit ``i`` set, where ``h(0)`` to ``h(119)``
+  are the integers from 3 to 127 that are not powers of two, in increasing
+  order;
+* ``c[127]`` is the exclusive OR of ``c[126:0]``.
+
+Line gearbox
+------------
+
+Each line lane sends its codewords in message order and, after every 68
+codewords, one 8-bit pad of value 0xA5 (bit 0 first). The stream is cut into
+200-bit line words. The first line word starts with bit 0 of codeword 0, and
+``line_valid`` rises with it. The first line word leaves the output register
+two cycles after codeword 0 enters the codeword register.
+
+Latency
+-------
+
+In bypass, every bit leaves the block at most nine ``cclk`` cycles after the
+read that took it from the elastic buffer, counting the read cycle and the
+output register cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Register at its end
+   * - 1
+     - buffer macro read
+     - read register
+   * - 2
+     - crossbar select
+     - crossbar register
+   * - 3
+     - symbol mapper and message assembly
+     - message register
+   * - 4
+     - interleaver path select
+     - interleaver output register
+   * - 5
+     - extended Hamming encode
+     - codeword register
+   * - 6
+     - pad insert and extract
+     - output register (``line_data``)
+
+The waits that make up the remaining three cycles are the idle read in each 363
+cycles, the second read of a pair and a codeword that straddles two line words.
+A count over the whole 1,089-cycle pattern with the accumulator starting at 0
+and the gearbox start above gives nine cycles as the worst case.
+
+Feedthrough
+-----------
+
+``ft_in`` passes to ``ft_out`` through exactly two ``cclk`` register stages, one
+at each edge. The stages have no reset, so a reset of this block never
+interrupts the receive path.
