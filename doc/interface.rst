@@ -2,8 +2,8 @@ Accentor-ILV interface
 ======================
 
 This manual gives what is seen at the ports and in the registers of
-``accentor_ilv``: enough to verify the block from outside. The data formats and
-the alignment procedure are in :doc:`specification`.
+``accentor_ilv``, enough to verify the block from outside. The data formats and
+the alignment procedure are in the Accentor-ILV specification.
 
 Ports
 -----
@@ -108,9 +108,11 @@ Ports
      - north
      - scan chain inputs and outputs
 
-Every input is registered before any logic and every output comes from a
-register, except ``cfg_in_ready``, ``cfg_out_valid`` and ``line_valid``, which are also gated by
-the core reset. No path runs from an input to an output without a register.
+Every data input is registered before any logic, and every output comes from a
+register. ``cfg_in_ready``, ``cfg_out_valid`` and ``line_valid`` are also gated
+by the core reset synchroniser's output, so the assertion of ``core_rst_n`` and
+``scan_mode`` reach them without a register. No other path runs from an input
+to an output.
 ``scan_mode`` and ``scan_en`` are 0 in functional operation.
 
 Streams
@@ -245,7 +247,8 @@ of a host lane are meaningful only while its locked bit is set.
    * - ``ERRORS`` bits
      - Error
    * - 0
-     - excess skew: an alignment attempt failed
+     - excess skew: an alignment attempt ended on a synchronised fill above 56
+       rows, an overflow or a slip error
    * - 1
      - marker line-up: a marker flag without flags on all sixteen sub-streams
    * - 2
@@ -292,7 +295,7 @@ Requests that meet
    * - A bypass write while aligned
      - the interleaver changes at one message boundary, within 8 cycles;
        ``line_valid`` stays high
-   * - A spacing or threshold write while aligned
+   * - A spacing or threshold write that changes a value while aligned
      - the lanes relock, so the loss of lock sets bits 15:12 and alignment
        restarts
    * - Two settings writes in consecutive cycles

@@ -12,9 +12,9 @@ two 200-bit words per core cycle to the line transmitter on the east edge. A
 416-bit receive-path bus passes through the block from east to west.
 
 The block is built in ASAP7 and implemented flat as one level, ``accentor_ilv``.
-The ports, registers and configuration packets are specified in
-:doc:`interface`. The review findings against this plan and their fixes are in
-:doc:`design_review`.
+The ports, registers and configuration packets are specified in the
+Accentor-ILV interface manual. The review findings against this plan and their
+fixes are in the Accentor-ILV design review.
 
 Rates
 -----
@@ -306,7 +306,7 @@ deinterleaver sees up to 248 messages after the change that mix both settings.
 The longest path is 248 messages of 120 bits at 212.5 Gb/s, or 140.05 ns on
 average and up to 141.0 ns for one word after cycle quantisation. This is above
 the specification's 140 ns for the longest path. The 248-word depth is kept and
-the time is listed as open.
+the 140 ns bound is listed as a miss at 141.0 ns.
 
 Each delayed path is stored in its own single-port 64 x 256 bank, six words to
 a row. ``ACCUMULATION_ROWS`` (1 to 4, 2 in the product) sets how many rows of

@@ -1,0 +1,169 @@
+Accentor-ILV design review
+==========================
+
+The plan was reviewed before any design work. Concrete cases were worked
+through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+block's own hazards in operation, at its limits, on errors and in mode changes.
+The plan's budgets were recomputed, and a fault was kept only where a failing
+case showed it. The plan and the Accentor-ILV specification were corrected for
+every finding. Rows 16 to 19 come from a second review of the corrected plan,
+and the specification now answers them.
+
+A test below is a run of the top-level testbench (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 38 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - In bypass, seven stages and three cycles of wait took 10 cycles from
+       buffer read to line output for most accumulator phases.
+     - serious
+     - Symbol mapping and message assembly share one stage, the gearbox
+       inserts and extracts in one stage, the split symbols go first and the
+       rate accumulator starts at a fixed phase. Six stages give nine cycles at
+       worst.
+     - ``latency``
+   * - 2
+     - The first word of each message went direct and the third was delayed
+       248 messages, the reverse of the reference interleaver, so a standard
+       deinterleaver would fail every codeword.
+     - serious
+     - The first word is delayed 248 messages, the second 124 and the third
+       none. The reference model is written from the reference formula.
+     - ``workload``
+   * - 3
+     - At one row of write accumulation, two messages in one cycle completed
+       the row, and after a prefetch read the next words found no slot.
+     - serious
+     - Each delayed path has a two-word spill register. At one row the
+       completed row is written in the cycle it completes, ahead of any read.
+     - ``workload`` at ``ACCUMULATION_ROWS`` 1 to 4 (2 is signed off)
+   * - 4
+     - A lane that relocked in a later marker period had its markers 5 to 20
+       bits away from those of the other lanes, which row alignment could not
+       see.
+     - serious
+     - Every row carries each FEC lane's marker bit offset, the line-up check
+       compares the offsets, and every alignment re-slips all sixteen FEC
+       lanes on the same marker.
+     - ``lane_reset``
+   * - 5
+     - After a SerDes relock or a core reset, a crossbar output could carry the
+       wrong FEC lane without an error.
+     - serious
+     - Each front end reports the lane number of the marker it locked to. At
+       every marker row, output k must carry lane k through the lane map, or a
+       sticky lane-order error holds ``line_valid`` low.
+     - ``lane_order``
+   * - 6
+     - Settings carried by a toggle were lost or went stale after a reset of
+       one side, and two writes one ``cclk`` apart could merge.
+     - serious
+     - A request and acknowledge handshake carries the settings and is resent
+       when either side leaves reset. A core reset sends the defaults.
+     - ``settings``
+   * - 7
+     - With the latest lane held at its 6-row minimum, one ``lclk`` period of
+       wander underflowed it at the largest skew.
+     - serious
+     - Reading starts when the smallest synchronised fill reaches 6 rows,
+       which is 9 to 10 rows in the buffer.
+     - ``skew43``
+   * - 8
+     - A request word offered as ``core_rst_n`` fell was taken as accepted by
+       the sender and dropped by the parser, and ``line_valid`` stayed high for
+       one cycle of the reset.
+     - serious
+     - ``cfg_in_ready``, ``cfg_out_valid`` and ``line_valid`` are gated by the
+       core reset synchroniser's output, which asserts at once. Request headers
+       carry a fixed code, so the parser resumes at the next header.
+     - ``core_reset``
+   * - 9
+     - A lane reset set false overflow errors on the other lanes, and its
+       cleared write pointer reached the core as a multi-bit Gray step.
+     - minor
+     - Read pointers follow the write pointers while not aligned. The in-reset
+       status crosses in two stages against the pointer's three, so the core
+       stops using the pointer before the cleared value arrives.
+     - ``lane_reset``
+   * - 10
+     - A skew of 53 to 56 ns could complete alignment on an overwritten row.
+     - minor
+     - During alignment, a synchronised fill above 56 rows, an overflow or a
+       slip error ends the attempt and sets the excess-skew error.
+     - ``skew55``
+   * - 11
+     - A loss of lock without a reset left ``line_valid`` high until the next
+       marker row, up to 105 us later.
+     - minor
+     - The fall of any lane's locked status sets an error, drops
+       ``line_valid`` and restarts alignment.
+     - ``lock``
+   * - 12
+     - The 33 um bank column was narrower than the 33.25 um bank, and four
+       bands of 62 um overran the 247 um outline.
+     - minor
+     - The bank column runs from 74.75 to 108 um, and the bands are 61.75 um
+       tall.
+     - floorplan check in CI
+   * - 13
+     - With the two register files of a band placed back to back, one read
+       port faced the lane strip.
+     - minor
+     - The two macros of a band are stacked and both mirrored, so every pin
+       faces the read column.
+     - floorplan check in CI
+   * - 14
+     - The 248-message path takes 140.05 ns on average and up to 141.0 ns for
+       one word, above the specification's 140 ns.
+     - minor
+     - None. The 248-message depth and the 140 ns bound cannot both hold. The
+       depth is kept, and the bound is listed as a miss with its figure.
+     - model's delay figure printed by the testbench
+   * - 15
+     - The placed-cell range for ``ACCUMULATION_ROWS`` 1 to 4 was overstated.
+     - minor
+     - A row costs about 1,900 cells, so the range is about 48,000 to 54,000
+       placed cells.
+     - first synthesis cell count in ``runs/``
+   * - 16
+     - A reset of the earliest lane at 43 ns of skew let alignment start
+       between the markers of the early and late lanes. The lanes re-slipped
+       on different marker periods, and excess skew was reported at a legal
+       skew.
+     - serious
+     - Alignment waits for a marker on any lane and then for 64 rows with no
+       marker on any lane before it requests the re-slip. A failed attempt
+       starts again.
+     - ``window``
+   * - 17
+     - One errored marker on a locked lane dropped the link for up to 105 us.
+     - serious
+     - While a lane is locked, its marker flag and offset come from the
+       tracked position. A missed marker counts only toward the unlock
+       threshold.
+     - ``lock``
+   * - 18
+     - The elastic buffer overflowed at the largest skew, because the depth
+       budget left out the synchroniser delays.
+     - serious
+     - Reading starts at a synchronised fill of 6 rows (9 to 10 in the
+       buffer), excess skew is set above 56 synchronised rows, and both pointer
+       delays are counted in the budget (Accentor-ILV specification,
+       Alignment).
+     - ``skew43``
+   * - 19
+     - A lane-map write while traffic ran had two outcomes that contradicted
+       each other.
+     - minor
+     - A lane-map write restarts alignment with the new map and drops
+       ``line_valid`` without an error. Only a bypass change keeps
+       ``line_valid`` high.
+     - ``change``
