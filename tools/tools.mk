@@ -1,0 +1,35 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TOOL_THREADS ?= 4
+
+# slow corner views, three thresholds, macros last
+VT_FLAVOURS := LVT RVT SLVT
+SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),\
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+# synthesis
+SYNTHESIS_TOOL := gatesyn
+define SYNTHESIZE
+SYNTH_THREADS=$(TOOL_THREADS) $(SYNTHESIS_TOOL) --run-record $(SYNTH_DIR)/run.json \
+	tools/synth.tcl $(SYNTH_DIR) $(DESIGN) $(SYNTH_SDC) $(RTL_FILES) \
+	> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+grep -E '^(Warning|Note: \[FLOW-04[0-2])' $(SYNTH_DIR)/synth.log || true
+cat $(SYNTH_DIR)/vt_share.txt
+endef
+
+# place and route, under the flow's OpenROAD variables
+ROUTER_EXE := $(shell command -v laypnr)
+ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -threads $(TOOL_THREADS) -exit
+FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE)
+
+# simulator: four states, or a verilated build
+SIMULATE := poppy sim
+SIMULATE_GATES = $(SIMULATE) -nospecify
+VERILATE := poppy verilate
+
+include tools/eqcheck.mk
