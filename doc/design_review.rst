@@ -73,8 +73,10 @@ A test below is a run of the top-level testbench (``test=NAME``).
      - With the latest lane held at its 6-row minimum, one ``lclk`` period of
        wander underflowed it at the largest skew.
      - serious
-     - Reading starts when the smallest synchronised fill reaches 6 rows,
-       which is 9 to 10 rows in the buffer.
+     - Reading starts when the smallest synchronised fill reaches 4 rows,
+       which is 7 to 8 rows in the buffer, and the depth budget counts both
+       synchroniser delays. At 43 ns of skew the block tolerates 1.0 ns of
+       core-clock phase wander.
      - ``skew43``
    * - 8
      - A request word offered as ``core_rst_n`` fell was taken as accepted by
@@ -154,10 +156,11 @@ A test below is a run of the top-level testbench (``test=NAME``).
      - The elastic buffer overflowed at the largest skew, because the depth
        budget left out the synchroniser delays.
      - serious
-     - Reading starts at a synchronised fill of 6 rows (9 to 10 in the
+     - Reading starts at a synchronised fill of 4 rows (7 to 8 in the
        buffer), excess skew is set above 56 synchronised rows, and both pointer
        delays are counted in the budget (Accentor-ILV specification,
-       Alignment).
+       Alignment). A start fill of 6, as first proposed, tolerated under 0.5 ns
+       of core-clock wander at 43 ns of skew, and 4 tolerates 1.0 ns.
      - ``skew43``
    * - 19
      - A lane-map write while traffic ran had two outcomes that contradicted

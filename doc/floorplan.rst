@@ -313,19 +313,21 @@ Elastic-buffer depth
    * - Smallest synchronised fill at which reading starts
      - 6
    * - Fill of the latest lane when reading starts
-     - 9 to 10
+     - 7 to 8
    * - Fill of the earliest lane when reading starts
-     - at most 10 + 46 + 3 = 59
+     - at most 8 + 46 + 3 = 57
    * - Write side's count of that fill, read pointer 2 to 4 rows late
-     - at most 63
+     - at most 61
    * - Synchronised fill that ends an alignment attempt
      - above 56
 
-The latest lane holds 9 to 10 rows when its synchronised fill reaches 6,
+The latest lane holds 7 to 8 rows when its synchronised fill reaches 4,
 because the synchronised write pointer lags by 3 to 4 rows. At the largest
-legal skew the earliest lane starts one row below the write side's full count,
-and its synchronised fill of 55 to 56 rows is at most the excess-skew
-threshold. The alignment procedure is in the Accentor-ILV specification,
+legal skew the earliest lane starts three rows below the write side's full
+count, and its synchronised fill of 53 to 54 rows is below the excess-skew
+threshold. In steady traffic the bench measured 55 to 57 rows on the earliest
+lane and 6 to 8 on the latest, and 1.0 ns of core-clock wander passed
+(``skew43``). The alignment procedure is in the Accentor-ILV specification,
 Alignment.
 
 Timing budgets

@@ -124,7 +124,8 @@ high, the word is held until it is taken.
 
 ``line_valid`` is high in every cycle in which ``line_data0`` and
 ``line_data1`` carry line words. Once it rises it stays high until alignment is
-lost or a reset begins. There is no back-pressure on the line words.
+lost or a reset begins. After an error that restarts alignment, it is low from
+the second cycle after the error. There is no back-pressure on the line words.
 
 ``ft_out`` equals ``ft_in`` of two ``cclk`` cycles earlier, whatever the state
 of the resets.
@@ -162,9 +163,12 @@ dropped, so after a reset in mid-packet the parser resumes at the next header.
      - header
      - header, data
 
-A request header with the request code and another opcode is dropped and sets
-the malformed bit in ``ERRORS``. A write takes effect when its data word is
-accepted. Only one response is outstanding: after a request is complete,
+A word with the request code whose opcode is not 1 or 2, or whose bits 19:8
+are not zero, is dropped and sets the malformed bit in ``ERRORS``. A write takes
+effect in the cycle after its data word is accepted. ``cfg_in_ready`` falls in
+the cycle after every accepted word and rises one cycle later, unless the word
+completed a request. It then rises after the last response word is taken. A
+write is therefore a header, one idle cycle and the data word. Only one response is outstanding: after a request is complete,
 ``cfg_in_ready`` stays low until the last word of its response has been taken.
 A write to an unmapped or read-only address has no effect and is answered as
 usual. A read of an unmapped address returns zero.
@@ -214,8 +218,8 @@ Registers
      - ``STATUS``
      - read
      - 
-     - bits 3:0: lane locked; bit 4: aligned; bit 5: ``line_valid``; bits
-       11:8: lane in reset
+     - bits 3:0: lane locked; bit 4: aligned; bit 5: ``line_valid`` as seen at
+       the port; bits 11:8: lane in reset
    * - 0x09
      - ``ERRORS``
      - read, write 1 to clear
@@ -290,8 +294,8 @@ Requests that meet
    * - A read of ``ERRORS`` or ``STATUS`` in the cycle a bit changes
      - either value; the order is free
    * - A lane-map write while aligned
-     - ``line_valid`` falls within 4 cycles and alignment restarts with the new
-       map; no error is set
+     - ``line_valid`` is low from the second cycle after the data word and
+       alignment restarts with the new map; no error is set
    * - A bypass write while aligned
      - the interleaver changes at one message boundary, within 8 cycles;
        ``line_valid`` stays high
@@ -301,7 +305,8 @@ Requests that meet
    * - Two settings writes in consecutive cycles
      - the lanes end with the second value
    * - A restart bit write while aligned
-     - ``line_valid`` falls within 4 cycles and alignment restarts; no error
+     - ``line_valid`` is low from the second cycle after the data word and
+       alignment restarts; no error
    * - ``cfg_out_ready`` low
      - the response is held; no further request is accepted after the current
        one is complete

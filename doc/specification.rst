@@ -122,8 +122,9 @@ Each sub-stream has its own lock state machine.
      - A match clears the miss count and a miss increments it. When the miss
        count reaches the unlock threshold, the sub-stream returns to Hunt.
 
-The lock and unlock thresholds are in ``LOCK_THRESHOLDS``. A host lane is
-locked when all four of its sub-streams are locked. While a sub-stream is
+The lock and unlock thresholds are in ``LOCK_THRESHOLDS``. A host lane reports
+locked 7 ``lclk`` cycles after all four of its sub-streams are locked, and its
+lane numbers change only while it reports unlocked. While a sub-stream is
 locked, the marker flag and bit offset in its rows come from the tracked
 position, not from the match, so a marker with bit errors below the unlock
 threshold passes unnoticed. A change of spacing or thresholds received from the
@@ -156,7 +157,8 @@ Row format
    * - 25s + 24 : 25s
      - output word of sub-stream ``s`` (``s`` = 0 to 3), bit 0 first in time
    * - 100 + s
-     - marker flag of sub-stream ``s``: a tracked marker starts in this word
+     - marker flag of sub-stream ``s``: a tracked marker starts in this word,
+       set only while the sub-stream is locked
    * - 108 + 5s : 104 + 5s
      - bit offset of that marker, 0 to 24
    * - 127 : 124
@@ -187,7 +189,9 @@ Deskew and read pattern
 The core reads the buffers in two ways. While not aligned, each read pointer
 follows its own write pointer: a row is read whenever the synchronised fill is
 not zero, and a fill above 8 rows moves the read pointer to the write pointer in
-one step. Once aligned, all four buffers are read together, one row each, at
+one step. Such a step is not a Gray-code step, so the write side may see a
+false full for a few cycles and drop rows. This happens only before the
+re-slip request, which clears the overflow flag, and those rows are never used. Once aligned, all four buffers are read together, one row each, at
 the cycles given by the rate accumulator.
 
 Alignment
@@ -197,22 +201,30 @@ Alignment runs as below. A failed step restarts it from the beginning.
 
 #. Wait until all four host lanes are locked.
 #. Wait for a row with a marker flag on any lane, then for 64 further rows
-   with no marker flag on any lane. Markers of one period then lie behind the
+   with no marker flag on any lane. Rows are counted on host lane 0's reads,
+   and a marker flag on any lane restarts the count. Markers of one period then lie behind the
    core on every lane, so the next marker on every lane belongs to the same
    period.
 #. Send a re-slip request to all four lanes.
 #. Read each buffer until the row at its head has all four marker flags set at
    bit offset 0, then hold that buffer.
 #. When all four buffers are held, wait until the smallest synchronised fill is
-   at least 6 rows, which is 9 to 10 rows in the buffer after the synchroniser
-   delay. The block is then aligned and the rate accumulator starts.
+   at least 4 rows, which is 7 to 8 rows in the buffer after the synchroniser
+   delay. The block is then aligned and the rate accumulator starts two cycles
+   later.
 
 During steps 4 and 5, a synchronised fill above 56 rows on any lane, an
-overflow, or a slip error ends the attempt and sets the excess skew error. The
-buffer is 64 rows deep. The largest legal skew, 43 ns between host lanes, is 46
-rows, and the word delay inside a front end adds 3. When the latest lane holds
-10 rows, the earliest holds at most 59. The write side sees the read pointer 2
-to 4 rows late through its synchroniser, so it counts at most 63.
+overflow, or a slip error ends the attempt and sets the excess skew error.
+
+The buffer is 64 rows deep. The largest legal skew, 43 ns between host lanes, is
+46 rows, and the word delay inside a front end adds 3, so the earliest lane
+runs 49 rows ahead of the latest. In steady traffic at that skew the
+synchronised fills read 55 to 57 rows on the earliest lane and 6 to 8 on the
+latest, and the write side sees the read pointer 2 to 4 rows late through its
+synchroniser. The start fill of 4 splits the remaining rows between the two
+sides, so that the block tolerates 1.0 ns of core-clock phase wander at 43 ns of
+skew. A start fill of 6 tolerated under 0.5 ns, and 1.5 ns overflows the
+earliest buffer.
 
 Rate accumulator
 ~~~~~~~~~~~~~~~~
@@ -309,10 +321,19 @@ the specification's 140 ns for the longest path. The 248-word depth is kept and
 the 140 ns bound is listed as a miss at 141.0 ns.
 
 Each delayed path is stored in its own single-port 64 x 256 bank, six words to
-a row. ``ACCUMULATION_ROWS`` (1 to 4, 2 in the product) sets how many rows of
-write accumulation each path has. At one row, a two-word spill register holds
-the words that arrive in the cycle in which a row completes, and the completed
-row is written in that cycle ahead of any read.
+a row. A completed row is written in the cycle after its last word arrives, and
+the next read row is read in the cycle after the row in use is left. Rows
+complete on messages numbered 5 modulo 6, and read rows are left on messages
+numbered 3 (near path) or 1 (far path) modulo 6. With at most two messages a
+cycle, a write and a read of one bank never fall in one cycle, and each bank is
+busy at most two cycles in three.
+
+``ACCUMULATION_ROWS`` (1 to 4) sets how many rows of write accumulation each
+path has. At one row, a word that arrives with the last word of a row waits in
+a one-word spill register. A second spill word is never needed, because the
+completed row is always written in the next cycle. More rows add registers and
+no function, so the product uses one row, which also brings the block nearest
+its planned size.
 
 Extended Hamming encoder
 ------------------------
