@@ -33,3 +33,5 @@ SIMULATE_GATES = $(SIMULATE) -nospecify
 VERILATE := poppy verilate
 
 include tools/eqcheck.mk
+VERILATE_BENCH = $(VERILATE) --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP --x-initial unique --x-assign unique --top-module accentor_ilv_tb -j $(TOOL_THREADS)
