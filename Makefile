@@ -40,27 +40,43 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(DESIGN)/base
 PLACE_DIR := $(FLOW_DIR)/place
 PLACED_DEF := $(PLACE_DIR)/$(DESIGN).def
 PLACED_NETLIST := $(PLACE_DIR)/$(DESIGN).v
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_DIR)) $(FLOW_TOOL_VARS)
 LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	fakeregfile_64x64.lef fakeram7_64x256.lef)
+PICTURE = PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: flow place place-ci floorplan-check
+# each stage starts from the database of the one before and runs again when its own scripts change
+PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+	flow/scan_swap.tcl flow/scan_stitch.tcl flow/place_report.tcl
+CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl
+FINAL_SCRIPTS := flow/final_checks.tcl
 
-flow: $(SYNTH_NETLIST)
-	$(RUN_FLOW)
+.PHONY: flow place place-ci floorplan-check clock route final eco
+
+$(FLOW_RESULTS)/3_place.odb: $(SYNTH_NETLIST) $(PLACE_SCRIPTS)
+	$(RUN_FLOW) place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CLOCK_SCRIPTS)
+	$(RUN_FLOW) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(RUN_FLOW) do-route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	$(RUN_FLOW) do-finish do-gds
 
 # through detailed placement, with the placed DEF, the timing report and a picture
-place: $(SYNTH_NETLIST)
-	$(RUN_FLOW) place
+place: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(PLACE_DIR)
 	cp $(FLOW_RESULTS)/3_place.def $(PLACED_DEF)
 	cp $(FLOW_REPORTS)/3_place_timing.rpt $(PLACE_DIR)/timing.rpt
 	NETLIST_DB=$(abspath $(FLOW_RESULTS)/3_place.odb) NETLIST_FILE=$(abspath $(PLACED_NETLIST)) \
 		$(ROUTER_RUN) flow/write_netlist.tcl
-	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(PLACE_DIR)/$(DESIGN).png \
-		PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/place_picture.tcl
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(PLACE_DIR)/$(DESIGN).png $(PICTURE) flow/place_picture.tcl
 	convert $(PLACE_DIR)/$(DESIGN).png -resize 300x -colors 32 $(PLACE_DIR)/$(DESIGN)_small.png
 
 # placement as CI takes it: no unmatched constraint, unconstrained endpoint, stray macro or open supply
@@ -70,3 +86,107 @@ place-ci: place
 
 floorplan-check:
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --config flow/config.mk --platform $(PLATFORM_DIR)
+
+clock: $(FLOW_RESULTS)/4_cts.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# the routed, filled layout for sign-off, with its netlist, parasitics and a picture
+flow final: $(FINAL_DEF)
+
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	for kind in odb def gds v spef sdc; do \
+		cp $(FLOW_RESULTS)/6_final.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; \
+	done
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(FINAL_DIR)/$(DESIGN).png $(PICTURE) flow/place_picture.tcl
+
+# repair on the routed database, with new wiring only for the nets it touches
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
+
+eco: $(FINAL_DEF)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	for kind in odb sdc spef; do \
+		cp $(FLOW_RESULTS)/6_final.$$kind $(ECO_RESULTS)/6_final.$$kind; \
+	done
+	$(RUN_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
+	$(RUN_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	for kind in odb def gds v spef; do \
+		cp $(ECO_RESULTS)/6_final.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; \
+	done
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(FINAL_DIR)/$(DESIGN).sdc
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(FINAL_DIR)/$(DESIGN).png $(PICTURE) flow/place_picture.tcl
+
+# hand-off views from the final database
+VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(FLOW_DIR)/views
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+VIEW_RUN = VIEW_DB=$(abspath $(FINAL_DIR)/$(DESIGN).odb) VIEW_SPEF=$(abspath $(FINAL_DIR)/$(DESIGN).spef) $(ROUTER_RUN)
+
+.PHONY: views view-gds view-lef view-lib view-netlist view-spef view-sdc
+
+views: view-gds view-lef view-lib view-netlist view-spef view-sdc
+
+view-gds: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
+
+view-netlist: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
+
+view-spef: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/$(DESIGN).spef $(VIEWS_DIR)/
+
+view-lef: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_FILE=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) $(VIEW_RUN) flow/view_abstract.tcl
+
+# one corner a session, so that neither view takes the other's delays, and no driving cell,
+# which would count in every arc from a port
+view-lib: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_WORK)/func_undriven.sdc
+	VIEW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" VIEW_SDC=$(VIEWS_WORK)/func_undriven.sdc VIEW_LIBRARY=$(DESIGN)_slow \
+		VIEW_FILE=$(abspath $(VIEWS_DIR)/$(DESIGN)_slow.lib) $(VIEW_RUN) flow/view_timing.tcl
+	VIEW_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" VIEW_SDC=$(VIEWS_WORK)/func_undriven.sdc VIEW_LIBRARY=$(DESIGN)_fast \
+		VIEW_FILE=$(abspath $(VIEWS_DIR)/$(DESIGN)_fast.lib) $(VIEW_RUN) flow/view_timing.tcl
+
+view-sdc: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	for mode in func shift; do \
+		VIEW_SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" VIEW_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+			VIEW_SDC=constraints/$$mode.sdc VIEW_FILE=$(abspath $(VIEWS_DIR))/$(DESIGN)_$$mode.sdc \
+			$(VIEW_RUN) flow/view_constraints.tcl || exit 1; \
+	done
+
+
+# bench
+BENCH_FILES := tb/lane_streams.sv tb/reference_model.sv tb/accentor_ilv_tb.sv
+BENCH_TESTS := workload latency skew43 skew55 lane_reset core_reset lock lane_order settings change config window
+KIT_SEQUENTIAL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: bench bench-depths ci
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# the bench at every accumulation depth, outside sign-off
+bench-depths:
+	set -e; for rows in 1 2 3 4; do \
+		dir=$(BUILD)/bench/rows$$rows; \
+		mkdir -p $$dir; \
+		$(VERILATE_BENCH) -DACCUMULATION_ROWS=$$rows --Mdir $$dir/obj \
+			$(BENCH_FILES) $(RTL_FILES) models/*.v $(KIT_SEQUENTIAL_MODELS) > $$dir/build.log 2>&1; \
+		for test in $(BENCH_TESTS); do \
+			$$dir/obj/Vaccentor_ilv_tb +verilator+seed+1 +test=$$test +period_ns=0.8815 > $$dir/$$test.log 2>&1; \
+			grep -q '^BENCH PASS' $$dir/$$test.log && ! grep -q '^BENCH FAIL' $$dir/$$test.log \
+				|| { echo "rows $$rows test $$test failed"; exit 1; }; \
+		done; \
+		echo "rows $$rows: every run passed"; \
+	done
+
+ci:
+	bash scripts/ci.sh
