@@ -25,7 +25,7 @@ step() {
 verdict() {
     local out="$1"
     shift
-    signoff run signoff/accentor_ilv.toml "$@" | tee "$out"
+    signoff run signoff/accentor_ilv.toml -j 8 "$@" | tee "$out"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     tail -n 1 "$out" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
