@@ -35,3 +35,7 @@ VERILATE := poppy verilate
 include tools/eqcheck.mk
 VERILATE_BENCH = $(VERILATE) --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP --x-initial unique --x-assign unique --top-module accentor_ilv_tb -j $(TOOL_THREADS)
+
+# simulator runs of a file list: list, top module, seed, plusargs
+SIMULATE_LIST = $(SIMULATE) -f $(1) --top $(2) --seed $(3) $(4)
+SIMULATE_GATE_LIST = $(SIMULATE_GATES) -f $(1) --top $(2) --seed $(3) $(4)
