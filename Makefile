@@ -100,6 +100,7 @@ $(FINAL_DEF): $(FLOW_RESULTS)/6_final.gds
 		cp $(FLOW_RESULTS)/6_final.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; \
 	done
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(FINAL_DIR)/$(DESIGN).png $(PICTURE) flow/place_picture.tcl
+	convert $(FINAL_DIR)/$(DESIGN).png -resize 400x -colors 64 $(FINAL_DIR)/$(DESIGN)_small.png
 
 # repair on the routed database, with new wiring only for the nets it touches
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
@@ -117,6 +118,7 @@ eco: $(FINAL_DEF)
 	done
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(FINAL_DIR)/$(DESIGN).sdc
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(FINAL_DIR)/$(DESIGN).png $(PICTURE) flow/place_picture.tcl
+	convert $(FINAL_DIR)/$(DESIGN).png -resize 400x -colors 64 $(FINAL_DIR)/$(DESIGN)_small.png
 
 # hand-off views from the final database
 VIEWS_DIR := $(BUILD)/views
@@ -190,3 +192,112 @@ bench-depths:
 
 ci:
 	bash scripts/ci.sh
+
+
+# own checks: four-state reset, scan shift through the stitched chains, layout targets
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
+	SIMPLE_RVT_TT_201020,$(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v) $(CELL_MODEL_DIR)/empty.v
+MACRO_MODELS := $(sort $(wildcard models/*.v))
+
+RESET_SIM_DIR := $(BUILD)/reset_sim
+RESET_FAULT := tests/cases/reset_cfg_out_valid_unreset.patch
+
+SCAN_SIM_DIR := $(BUILD)/scan_sim
+SCAN_FAULT := tests/cases/scan_cut_chain.sed
+GATE_MODEL_DIR := $(BUILD)/gate_models
+NETLIST ?= $(PLACED_NETLIST)
+SCAN_REPORT ?= $(FLOW_DIR)/logs/asap7/$(DESIGN)/base/3_3_place_gp.log
+
+TARGETS_DIR := $(BUILD)/targets
+TARGETS_DB ?= $(FLOW_RESULTS)/6_final.odb
+TARGETS_SPEF_slow ?=
+TARGETS_SPEF_fast ?=
+TARGET_LIMITS ?=
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+
+.PHONY: reset-sim reset-sim-fault scan-sim scan-sim-fault targets
+
+# $(1): folder, $(2): RTL files
+define RESET_FILES
+rm -rf $(1)
+mkdir -p $(1)
+printf '%s\n' $(2) $(MACRO_MODELS) $(KIT_SEQUENTIAL_MODELS) tests/reset_tb.sv > $(1)/files.f
+endef
+
+reset-sim:
+	$(call RESET_FILES,$(RESET_SIM_DIR),$(RTL_FILES))
+	$(call SIMULATE_LIST,$(RESET_SIM_DIR)/files.f,reset_tb,1) > $(RESET_SIM_DIR)/reset.log 2>&1 \
+		|| { grep -v warning $(RESET_SIM_DIR)/reset.log | head -n 20; exit 1; }
+	grep 'reset simulation passed' $(RESET_SIM_DIR)/reset.log
+
+# the same run on a copy of the RTL with a deliberate fault, which must fail
+reset-sim-fault:
+	$(call RESET_FILES,$(RESET_SIM_DIR)/fault,$(addprefix $(RESET_SIM_DIR)/fault/,$(RTL_FILES)))
+	cp -r rtl $(RESET_SIM_DIR)/fault/
+	patch -s -p1 -d $(RESET_SIM_DIR)/fault < $(RESET_FAULT)
+	if $(call SIMULATE_LIST,$(RESET_SIM_DIR)/fault/files.f,reset_tb,1) > $(RESET_SIM_DIR)/fault/reset.log 2>&1; then \
+		echo "reset-sim-fault: the faulty RTL passed"; exit 1; fi
+	grep -v warning $(RESET_SIM_DIR)/fault/reset.log | head -n 5
+	@echo "reset-sim-fault: the reset simulation failed on $(RESET_FAULT), as it must"
+
+# the kit has models of its RVT cells only, so LVT and SLVT get renamed copies
+$(GATE_MODEL_DIR)/models.f: $(CELL_MODELS)
+	rm -rf $(GATE_MODEL_DIR)
+	mkdir -p $(GATE_MODEL_DIR)
+	for flavour in R L SL; do \
+		for model in $(CELL_MODELS); do \
+			copy=$(GATE_MODEL_DIR)/$${flavour}_$$(basename $$model); \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $$copy; \
+			echo $$copy >> $@; \
+		done; \
+	done
+
+# $(1): netlist, $(2): folder
+define SCAN_TRACE
+mkdir -p $(2)
+SCAN_LEFS="$(LAYOUT_LEFS)" SCAN_NETLIST=$(1) SCAN_DESIGN=$(DESIGN) SCAN_CHAINS=16 SCAN_REPORT=$(SCAN_REPORT) \
+	SCAN_TABLE=$(2)/chains.txt $(ROUTER_RUN) scripts/scan_trace.tcl > $(2)/trace.log 2>&1 \
+	|| { tail -n 20 $(2)/trace.log; exit 1; }
+grep 'scan trace' $(2)/trace.log
+{ cat $(GATE_MODEL_DIR)/models.f; printf '%s\n' $(MACRO_MODELS) $(1) tests/scan_tb.sv; } > $(2)/files.f
+endef
+
+scan-sim: $(GATE_MODEL_DIR)/models.f
+	test -f $(NETLIST) || { echo "scan-sim: no netlist at $(NETLIST)"; exit 1; }
+	rm -rf $(SCAN_SIM_DIR)
+	$(call SCAN_TRACE,$(NETLIST),$(SCAN_SIM_DIR))
+	$(call SIMULATE_GATE_LIST,$(SCAN_SIM_DIR)/files.f,scan_tb,1,+chains=$(SCAN_SIM_DIR)/chains.txt) \
+		> $(SCAN_SIM_DIR)/shift.log 2>&1 || { grep -v warning $(SCAN_SIM_DIR)/shift.log | head -n 40; exit 1; }
+	grep -E '^chain|passed' $(SCAN_SIM_DIR)/shift.log
+
+# the same run on a copy of the netlist with one chain cut, which must fail
+scan-sim-fault: $(GATE_MODEL_DIR)/models.f
+	rm -rf $(SCAN_SIM_DIR)/fault
+	mkdir -p $(SCAN_SIM_DIR)/fault
+	sed -f $(SCAN_FAULT) $(NETLIST) > $(SCAN_SIM_DIR)/fault/$(DESIGN).v
+	! cmp -s $(NETLIST) $(SCAN_SIM_DIR)/fault/$(DESIGN).v
+	$(call SCAN_TRACE,$(SCAN_SIM_DIR)/fault/$(DESIGN).v,$(SCAN_SIM_DIR)/fault)
+	if $(call SIMULATE_GATE_LIST,$(SCAN_SIM_DIR)/fault/files.f,scan_tb,1,+chains=$(SCAN_SIM_DIR)/fault/chains.txt) \
+		> $(SCAN_SIM_DIR)/fault/shift.log 2>&1; then echo "scan-sim-fault: the cut chain passed"; exit 1; fi
+	grep -v warning $(SCAN_SIM_DIR)/fault/shift.log | grep -v '^chain' | head -n 12
+	@echo "scan-sim-fault: the scan shift simulation failed on $(SCAN_FAULT), as it must"
+
+# $(1): corner, $(2): its Liberty files
+define TARGET_FIGURES
+TARGETS_DB=$(TARGETS_DB) TARGETS_LIBS="$(2) $(MACRO_LIBS)" TARGETS_SDC=$(SYNTH_SDC) TARGETS_CORNER=$(1) \
+	TARGETS_SPEF=$(TARGETS_SPEF_$(1)) TARGETS_FIGURES=$(TARGETS_DIR)/$(1).figures \
+	TARGETS_EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TARGETS_LAYER_RC=flow/layer_rc.tcl \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER_RUN) scripts/targets_report.tcl > $(TARGETS_DIR)/$(1).log 2>&1 \
+	|| { tail -n 20 $(TARGETS_DIR)/$(1).log; exit 1; }
+endef
+
+# floorplan, clock tree, threshold and Gray pointer targets of the routed database
+targets:
+	test -f $(TARGETS_DB) || { echo "targets: no database at $(TARGETS_DB)"; exit 1; }
+	rm -rf $(TARGETS_DIR)
+	mkdir -p $(TARGETS_DIR)
+	$(call TARGET_FIGURES,slow,$(SLOW_LIBS))
+	$(call TARGET_FIGURES,fast,$(FAST_LIBS))
+	python3 scripts/targets_format.py --slow $(TARGETS_DIR)/slow.figures --fast $(TARGETS_DIR)/fast.figures \
+		--report $(TARGETS_DIR)/targets.txt --table $(TARGETS_DIR)/gray_pointers.rst $(addprefix --limit ,$(TARGET_LIMITS))

@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+LIMITS = {
+    "utilisation_pct": 53.0,
+    "utilisation_tolerance_pct": 1.0,
+    "aspect_ratio": 2.0,
+    "aspect_tolerance_pct": 1.0,
+    "insertion_ps": 350.0,
+    "skew_ps": 80.0,
+    "slvt_pct": 28.0,
+    "gray_spread_ps": 250.0,
+    "gray_delay_ps": 600.0,
+}
+LANES = 4
+BITS = 7
+
+
+def read_figures(path):
+    figures = {"clocks": {}, "gray": [], "notes": {}}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            kind = words[0]
+            if kind in ("corner", "database", "stage", "clock_tree"):
+                figures["notes"][kind] = words[1]
+            elif kind == "parasitics":
+                figures["notes"][kind] = " ".join(words[1:])
+            elif kind in ("die_um", "core_um"):
+                figures[kind] = (float(words[1]), float(words[2]))
+            elif kind == "area_um2":
+                figures["area"] = [float(word) for word in words[1:5]]
+            elif kind == "cells":
+                figures["cells"] = [int(word) for word in words[1:4]]
+            elif kind == "clock":
+                figures["clocks"][words[1]] = {
+                    "sinks": int(words[2]),
+                    "macro_pins": int(words[3]),
+                    "latest": float(words[4]),
+                    "earliest": float(words[5]),
+                    "latest_pin": words[6],
+                }
+            elif kind == "gray":
+                bit = {"bus": words[1], "lane": int(words[2]), "bit": int(words[3]), "source": words[4]}
+                if words[4] != "none":
+                    bit.update(source_clock=words[5], stage_clock=words[6], late=float(words[7]),
+                               early=float(words[8]), delay=float(words[9]), register=words[10])
+                figures["gray"].append(bit)
+    return figures
+
+
+def gray_buses(figures):
+    buses = {}
+    for lane in range(LANES):
+        for bus, source_clock, stage_clock in (("write", f"lclk{lane}", "cclk"), ("read", "cclk", f"lclk{lane}")):
+            bits = [bit for bit in figures["gray"] if bit["bus"] == bus and bit["lane"] == lane]
+            problems = []
+            if len(bits) != BITS:
+                problems.append(f"{len(bits)} of {BITS} bits found")
+            for bit in bits:
+                if bit["source"] != "expected":
+                    problems.append(f"bit {bit['bit']} has source {bit.get('register', 'none')}")
+                elif (bit["source_clock"], bit["stage_clock"]) != (source_clock, stage_clock):
+                    problems.append(f"bit {bit['bit']} runs {bit['source_clock']} to {bit['stage_clock']}")
+            timed = [bit for bit in bits if bit["source"] == "expected"]
+            spread = max(bit["late"] for bit in timed) - min(bit["early"] for bit in timed) if timed else None
+            delay = max(bit["delay"] for bit in timed) if timed else None
+            buses[(bus, lane)] = {"source_clock": source_clock, "stage_clock": stage_clock, "spread": spread,
+                                  "delay": delay, "problems": problems}
+    return buses
+
+
+def parse_limits(overrides):
+    limits = dict(LIMITS)
+    for override in overrides:
+        name, _, value = override.partition("=")
+        if name not in limits or name in ("utilisation_pct", "aspect_ratio"):
+            sys.exit(f"targets: no bound named {name} can be set")
+        if float(value) > limits[name]:
+            sys.exit(f"targets: {name} = {value} would relax the specification's {limits[name]:g}")
+        limits[name] = float(value)
+    return limits
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--slow", required=True)
+    parser.add_argument("--fast", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--limit", action="append", default=[])
+    arguments = parser.parse_args()
+    limits = parse_limits(arguments.limit)
+    corners = {"SS": read_figures(arguments.slow), "FF": read_figures(arguments.fast)}
+    slow = corners["SS"]
+
+    rows = []
+    misses = 0
+
+    def judge(target, limit, values, passed):
+        nonlocal misses
+        misses += 0 if passed else 1
+        rows.append((target, limit, *values, "met" if passed else "MISSED"))
+
+    core_area, cell_area, tap_area, macro_area = slow["area"]
+    utilisation = 100.0 * (cell_area + tap_area + macro_area) / core_area
+    judge("utilisation (cells, taps, macros / core)",
+          f"{limits['utilisation_pct']:.0f} +- {limits['utilisation_tolerance_pct']:g} %",
+          (f"{utilisation:.1f} %", ""),
+          abs(utilisation - limits["utilisation_pct"]) <= limits["utilisation_tolerance_pct"])
+
+    width, height = slow["die_um"]
+    aspect = height / width
+    judge("outline height / width", f"{limits['aspect_ratio']:g} +- {limits['aspect_tolerance_pct']:g} %",
+          (f"{aspect:.3f} ({width:.2f} x {height:.2f} um)", ""),
+          abs(aspect / limits["aspect_ratio"] - 1.0) * 100.0 <= limits["aspect_tolerance_pct"])
+
+    cells, slvt, lvt = slow["cells"]
+    slvt_share = 100.0 * slvt / cells
+    judge("SLVT cells", f"<= {limits['slvt_pct']:g} %", (f"{slvt_share:.1f} % ({slvt} of {cells})", ""),
+          slvt_share <= limits["slvt_pct"])
+
+    for clock in sorted(slow["clocks"]):
+        present = [corner for corner in corners.values() if clock in corner["clocks"]]
+        if len(present) != len(corners) or slow["notes"].get("clock_tree") != "1":
+            judge(f"{clock} clock tree", "built", ("no tree", "no tree"), False)
+            continue
+        insertion = [corner["clocks"][clock]["latest"] for corner in corners.values()]
+        skew = [corner["clocks"][clock]["latest"] - corner["clocks"][clock]["earliest"] for corner in corners.values()]
+        sinks = slow["clocks"][clock]["sinks"]
+        macro_pins = slow["clocks"][clock]["macro_pins"]
+        judge(f"{clock} insertion delay ({sinks} sinks, {macro_pins} macro)", f"<= {limits['insertion_ps']:g} ps",
+              tuple(f"{value:.1f} ps" for value in insertion), max(insertion) <= limits["insertion_ps"])
+        judge(f"{clock} skew", f"<= {limits['skew_ps']:g} ps", tuple(f"{value:.1f} ps" for value in skew),
+              max(skew) <= limits["skew_ps"])
+
+    buses = {name: gray_buses(corner) for name, corner in corners.items()}
+    gray_rows = []
+    for key in buses["SS"]:
+        bus, lane = key
+        entries = [buses[name][key] for name in corners]
+        problems = sorted({problem for entry in entries for problem in entry["problems"]})
+        timed = all(entry["spread"] is not None for entry in entries)
+        passed = timed and not problems and all(
+            entry["spread"] <= limits["gray_spread_ps"] and entry["delay"] <= limits["gray_delay_ps"]
+            for entry in entries)
+        misses += 0 if passed else 1
+        label = f"{bus} pointer {lane}"
+        values = []
+        for entry in entries:
+            values += [f"{entry['spread']:.1f}" if timed else "-", f"{entry['delay']:.1f}" if timed else "-"]
+        gray_rows.append((label, entries[0]["source_clock"], entries[0]["stage_clock"], *values,
+                          "met" if passed else "MISSED", "; ".join(problems)))
+
+    notes = slow["notes"]
+    lines = [
+        f"Layout targets of the {notes.get('stage', 'unknown')} database {notes.get('database', '')}",
+        f"Parasitics: {notes.get('parasitics', 'none')}. Delays include the constraints' 5% derates.",
+        "Insertion delay is the latest clock arrival at a register or macro clock pin, and skew is that",
+        "latest arrival less the earliest one. Gray spread is the latest arrival of a bus bit at its first",
+        "synchroniser stage less the earliest, and delay runs from the source register's clock pin.",
+    ]
+    if notes.get("stage") != "routed":
+        lines.append("The database is not routed, so the Gray figures are development estimates.")
+    if notes.get("clock_tree") != "1":
+        lines.append("The clocks have no tree yet and are taken as ideal.")
+    lines.append("")
+    header = ("target", "limit", "SS", "FF", "result")
+    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    for row in [header] + rows:
+        lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
+
+    lines += ["", f"Gray pointer buses (limits: spread {limits['gray_spread_ps']:g} ps, "
+                  f"delay {limits['gray_delay_ps']:g} ps)", ""]
+    gray_header = ("bus", "from", "to", "SS spread", "SS delay", "FF spread", "FF delay", "result", "")
+    gray_widths = [max(len(str(row[index])) for row in gray_rows + [gray_header]) for index in range(len(gray_header))]
+    for row in [gray_header] + gray_rows:
+        lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, gray_widths)).rstrip())
+    lines += ["", f"{misses} targets missed" if misses else "every target met"]
+    with open(arguments.report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+    table = [
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Bus",
+        "     - From",
+        "     - To",
+        "     - Spread at SS (ps)",
+        "     - Delay at SS (ps)",
+        "     - Spread at FF (ps)",
+        "     - Delay at FF (ps)",
+        "     - Result",
+    ]
+    for row in gray_rows:
+        label, source_clock, stage_clock, *values, result, problem = row
+        cells_out = [label.capitalize(), f"``{source_clock}``", f"``{stage_clock}``", *values,
+                     "met" if result == "met" else f"missed{': ' + problem if problem else ''}"]
+        table.append(f"   * - {cells_out[0]}")
+        table += [f"     - {value}" for value in cells_out[1:]]
+    with open(arguments.table, "w") as stream:
+        stream.write("\n".join(table) + "\n")
+
+    sys.stdout.write("\n".join(lines) + "\n")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,181 @@
+suppress_message STA 1212
+
+read_db $::env(TARGETS_DB)
+foreach lib $::env(TARGETS_LIBS) {
+    read_liberty $lib
+}
+read_sdc $::env(TARGETS_SDC)
+set block [ord::get_db_block]
+set corner $::env(TARGETS_CORNER)
+set figures [open $::env(TARGETS_FIGURES) w]
+puts $figures "corner $corner"
+puts $figures "database $::env(TARGETS_DB)"
+
+# before the tree a clock port drives its registers directly, and its clocks stay ideal
+set tree 1
+foreach clock [all_clocks] {
+    set port [lindex [get_property $clock sources] 0]
+    set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]]
+    if {2 * $loads > [llength [all_registers -clock [get_name $clock] -clock_pins]]} {
+        set tree 0
+    }
+}
+if {$tree} {
+    set_propagated_clock [all_clocks]
+}
+puts $figures "clock_tree $tree"
+
+# parasitics: a given SPEF, else extraction of a routed database, else placement estimates
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set spef $::env(TARGETS_SPEF)
+if {$spef ne "" && [file readable $spef]} {
+    read_spef $spef
+    puts $figures "parasitics read $spef"
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(TARGETS_EXTRACTION_RULES)
+    set spef [file rootname $::env(TARGETS_FIGURES)].spef
+    write_spef $spef
+    read_spef $spef
+    puts $figures "parasitics extracted $::env(TARGETS_EXTRACTION_RULES)"
+} else {
+    source $::env(TARGETS_LAYER_RC)
+    estimate_parasitics -placement
+    puts $figures "parasitics estimated at placement"
+}
+puts $figures "stage [expr {$routed ? "routed" : "placed"}]"
+
+# outline and area
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts $figures [format "die_um %.3f %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+puts $figures [format "core_um %.3f %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt_cells 0
+set lvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master isFiller] || [string match {DECAP*} $name] || [string match {FILLER*} $name]} {
+        continue
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+        if {[string match {*_SL} $name]} {
+            incr slvt_cells
+        } elseif {[string match {*_L} $name]} {
+            incr lvt_cells
+        }
+    }
+}
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+puts $figures [format "area_um2 %.1f %.1f %.1f %.1f" $core_area $cell_area $tap_area $macro_area]
+puts $figures "cells $cells $slvt_cells $lvt_cells"
+
+# clock sinks: register clock pins and every macro clock pin
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach pin [get_pins -quiet -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction==input"] {
+            if {[get_property $pin is_clock]} {
+                lappend macro_pins $pin
+            }
+        }
+    }
+}
+
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sinks [all_registers -clock $name -clock_pins]
+    set macro_sinks 0
+    foreach pin $macro_pins {
+        foreach pin_clock [get_property $pin clocks] {
+            if {[get_name $pin_clock] eq $name} {
+                incr macro_sinks
+                if {[lsearch -exact $sinks $pin] < 0} {
+                    lappend sinks $pin
+                }
+            }
+        }
+    }
+    set latest -1e9
+    set earliest 1e9
+    set latest_pin ""
+    set earliest_pin ""
+    foreach pin $sinks {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late > $latest} {
+            set latest $late
+            set latest_pin [get_full_name $pin]
+        }
+        if {$early < $earliest} {
+            set earliest $early
+            set earliest_pin [get_full_name $pin]
+        }
+    }
+    puts $figures [format "clock %s %d %d %.1f %.1f %s %s" $name [llength $sinks] $macro_sinks $latest $earliest \
+        $latest_pin $earliest_pin]
+}
+
+# gray pointer buses: first synchroniser stage back to its source register through buffers and inverters
+proc source_register {pin} {
+    while 1 {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            return ""
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_property $driver instance]
+        set reference [get_property $cell ref_name]
+        if {[regexp {^(BUF|HB|INV)} $reference]} {
+            set pin [get_pins -of_objects $cell -filter "direction==input"]
+            continue
+        }
+        return $cell
+    }
+}
+
+foreach stage [get_cells -quiet {u_buffer*.gen_*_sync*.u_sync.stage[0]*}] {
+    set stage_name [get_full_name $stage]
+    if {![regexp {^u_buffer([0-9]+)\.gen_(write|read)_sync\[([0-9]+)\]} $stage_name -> lane bus bit]} {
+        continue
+    }
+    set source_name [expr {$bus eq "write" ? "wr_gray" : "rd_gray"}]
+    set data [get_pins -of_objects $stage -filter "name==D"]
+    set stage_clock [get_pins -of_objects $stage -filter "name==CLK"]
+    set source [source_register $data]
+    if {$source eq ""} {
+        puts $figures "gray $bus $lane $bit none - - - - - - $stage_name"
+        continue
+    }
+    set source_clock [get_pins -of_objects $source -filter "name==CLK"]
+    set launch [expr {$tree ? [get_property $source_clock arrival_max_rise] : 0.0}]
+    set late [expr {max([get_property $data arrival_max_rise], [get_property $data arrival_max_fall])}]
+    set early [expr {min([get_property $data arrival_min_rise], [get_property $data arrival_min_fall])}]
+    set from [get_name [lindex [get_property $source_clock clocks] 0]]
+    set to [get_name [lindex [get_property $stage_clock clocks] 0]]
+    set expected [expr {[regexp "^u_buffer$lane\\.$source_name\\\[$bit\\\]" [get_full_name $source]] ? "expected" : "unexpected"}]
+    puts $figures [format "gray %s %d %d %s %s %s %.1f %.1f %.1f %s %s" $bus $lane $bit $expected $from $to \
+        $late $early [expr {$late - $launch}] [get_full_name $source] $stage_name]
+}
+close $figures
