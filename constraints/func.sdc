@@ -58,11 +58,13 @@ set_input_delay {*}$outside(cclk) -min 0 [get_ports ft_in*]
 set_output_delay {*}$outside(cclk) -max 440 [get_ports ft_out*]
 set_output_delay {*}$outside(cclk) -min 0 [get_ports ft_out*]
 
-# scan ports carry nothing in functional operation, so the chain ends get the whole cycle
+# scan ports carry nothing in functional operation; 100 ps outside keeps the chain ends short
 for {set chain 0} {$chain < 16} {incr chain} {
     set clock [expr {$chain < 4 ? "lclk$chain" : "cclk"}]
-    set_input_delay {*}$outside($clock) 0 [get_ports [format {scan_in[%d]} $chain]]
-    set_output_delay {*}$outside($clock) 0 [get_ports [format {scan_out[%d]} $chain]]
+    set_input_delay {*}$outside($clock) -max 100 [get_ports [format {scan_in[%d]} $chain]]
+    set_input_delay {*}$outside($clock) -min 0 [get_ports [format {scan_in[%d]} $chain]]
+    set_output_delay {*}$outside($clock) -max 100 [get_ports [format {scan_out[%d]} $chain]]
+    set_output_delay {*}$outside($clock) -min 0 [get_ports [format {scan_out[%d]} $chain]]
 }
 
 # resets

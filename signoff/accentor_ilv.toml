@@ -56,8 +56,8 @@ output_ns = [0.0, 0.440]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # three of the ten shift nanoseconds lie outside the block each way
 [[timing.port]]
