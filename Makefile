@@ -164,7 +164,6 @@ view-sdc: $(FINAL_DEF)
 			$(VIEW_RUN) flow/view_constraints.tcl || exit 1; \
 	done
 
-
 # bench
 BENCH_FILES := tb/lane_streams.sv tb/reference_model.sv tb/accentor_ilv_tb.sv
 BENCH_TESTS := workload latency skew43 skew55 lane_reset core_reset lock lane_order settings change config window

@@ -336,4 +336,5 @@ Resets
 
 The core reset synchroniser releases two ``cclk`` edges after ``core_rst_n``
 rises. A lane reset synchroniser releases two ``lclk`` edges after its reset
-rises.
+rises. This release time is not visible at the ports, because the front end
+hunts only after the settings transfer that follows the reset.

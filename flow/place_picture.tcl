@@ -3,7 +3,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# supply straps and tap cells would hide the placement, so they go from this session only
+# supply straps, taps and fill would hide the cells and wires, so they go from this session only
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -16,7 +16,7 @@ foreach net [$block getNets] {
     }
 }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         odb::dbInst_destroy $inst
     }
 }

@@ -1,0 +1,104 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+proc worst_slack {corner delay} {
+    set worst ""
+    foreach path [find_timing_paths -corner $corner -path_delay $delay] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+utl::report [format "eco: before, setup %.1f ps at slow, hold %.1f ps at fast" \
+    [worst_slack slow max] [worst_slack fast min]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# cells as they stand without fill, so that only new, resized, moved or rewired ones open their nets again
+proc cell_state {inst} {
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $state
+}
+remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [cell_state $inst]
+}
+
+# repair inside one incremental routing session
+global_route -start_incremental
+# only what misses, so that a met design comes through unchanged; a hold margin of exactly 0
+# would still pad ends that meet hold narrowly
+repair_design
+repair_timing -setup_margin 0 -hold_margin -0.01
+
+# only the new and resized cells are legalised
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach name [dict keys $cells] {
+    if {[$block findInst $name] eq "NULL"} {
+        utl::report "eco: $name removed"
+    }
+}
+
+if {![dict size $touched]} {
+    # nothing to repair, so the routed database goes on unchanged
+    utl::report "eco: no change"
+    file copy -force $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} else {
+    utl::report "eco: [dict size $touched] nets open again"
+
+    # wires of the touched nets go, and the router joins them again
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+
+    # fill and supplies of the new cells
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
