@@ -109,6 +109,9 @@ foreach flops $chains {
     set tied [$scan_out getNet]
     if {$tied ne "NULL"} {
         $scan_out disconnect
+
+        # the tie net keeps its other loads under a name of its own, so no writer joins it to the port again
+        $tied rename "scan_out_tie_$chain"
         if {[llength [$tied getBTerms]] == 0} {
             set loads 0
             foreach iterm [$tied getITerms] {
