@@ -300,3 +300,16 @@ targets:
 	$(call TARGET_FIGURES,fast,$(FAST_LIBS))
 	python3 scripts/targets_format.py --slow $(TARGETS_DIR)/slow.figures --fast $(TARGETS_DIR)/fast.figures \
 		--report $(TARGETS_DIR)/targets.txt --table $(TARGETS_DIR)/gray_pointers.rst $(addprefix --limit ,$(TARGET_LIMITS))
+
+# the whole sign-off: layout to GDS with the ECO stage, the views, the sign-off command and the own checks
+.PHONY: signoff own-checks
+
+signoff: eco views
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) reset-sim
+	$(MAKE) scan-sim NETLIST=$(FINAL_DIR)/$(DESIGN).v
+	$(MAKE) targets TARGETS_DB=$(FINAL_DIR)/$(DESIGN).odb TARGETS_SPEF_slow=$(FINAL_DIR)/$(DESIGN).spef \
+		TARGETS_SPEF_fast=$(FINAL_DIR)/$(DESIGN).spef

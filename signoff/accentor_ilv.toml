@@ -65,3 +65,37 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer*.rd_gray", "u_buffer*.wr_gray", "u_buffer*.wr_overflow", "u_front_end*.lane_locked", "u_front_end*.slip_error", "u_settings*.acknowledge", "u_settings*.request"]
+reason = "Gray pointers of the elastic buffers, lane status levels and the settings handshake, each through its own synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+reason = "the core reset is asynchronous at the pin and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n*"]
+to = ["u_lane_reset*.stage"]
+reason = "each lane reset is asynchronous at the pin and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_lane_reset*.stage"]
+reason = "a lane's in-reset status reaches the core through a synchroniser ahead of the cleared write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings*.transfer"]
+to = ["u_settings*.lock_bad", "u_settings*.lock_good", "u_settings*.marker_spacing", "u_settings*.reslip", "u_settings*.settings_changed"]
+reason = "settings are held stable while the request is up and taken when the synchronised request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_front_end*.lane_numbers"]
+to = ["u_deskew.lane_numbers"]
+reason = "lane numbers change only while the lane reports unlocked and are taken only while the synchronised locked bit is set"
