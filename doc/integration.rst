@@ -62,8 +62,10 @@ names. Each Liberty view is written in a session that loads its corner alone,
 from the ``func`` constraints without driving cells on the clock ports, so that
 no arc counts a clock driver. The ``shift`` mode is timed at the top from the
 netlist, the SPEF and the shift SDC. ASAP7 has one set of extraction rules, so
-one SPEF serves both corners. The SDC views name ports only and carry their
-port delays as numbers, so they read without the block's own scripts.
+one SPEF serves both corners. The SDC views carry their port delays as
+numbers from the clock edge at the port, so they read without the block's own
+scripts. Their crossing exceptions name the synchroniser cells of the netlist
+view.
 
 Placement of the copies
 -----------------------

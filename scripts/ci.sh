@@ -33,7 +33,7 @@ verdict() {
 
 mkdir -p build/ci
 
-step function verdict build/ci/function.txt --only lock,design,bench,mutants
+step function verdict build/ci/function.txt --only lock,design,bench,coverage,mutants
 step synthesis make synth
 step placement make place-ci
 step equivalence make equivalence
