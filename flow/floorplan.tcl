@@ -35,7 +35,10 @@ foreach inst [$block getInsts] {
 set utilisation [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set aspect $::env(FLOORPLAN_ASPECT_RATIO)
 set margin [expr {4 * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilisation}]
+
+# the utilisation target holds for the routed block, so the cells are counted with the growth that trees and repair bring
+set growth $::env(FLOORPLAN_CELL_GROWTH)
+set core_target [expr {($cell_area * $growth + $macro_area) / $utilisation}]
 set linear [expr {2 * $margin * (1 + $aspect)}]
 set constant [expr {4 * $margin * $margin - $core_target}]
 set die_estimate [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
@@ -62,9 +65,10 @@ set ::env(CORE_AREA) [list $core_lx $core_ly $core_ux $core_uy]
 set core_box [$block getCoreArea]
 set core_area [expr {double([$core_box dx]) * [$core_box dy] / ($dbu * $dbu)}]
 utl::report [format "floorplan: cells %.1f um2 (scan flops counted), macros %.1f um2" $cell_area $macro_area]
-utl::report [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilisation %.2f%%" \
+utl::report [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilisation %.2f%% now, %.2f%% with growth %.2f" \
     $die_width $die_height [expr {[$core_box dx] / double($dbu)}] [expr {[$core_box dy] / double($dbu)}] \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
+    [expr {100.0 * ($cell_area * $growth + $macro_area) / $core_area}] $growth]
 
 # macros by their place in the hierarchy
 set buffer_macros {}

@@ -219,7 +219,10 @@ def main():
     macro_area = sum(area(item) for item in macros.values())
     netlist_area = sum(area(item) for item in cells.values() if item["source"] not in ("TIMING", "DIST"))
     placed_area = sum(area(item) for item in cells.values())
-    utilisation = 100.0 * (netlist_area + macro_area) / core_area
+    # the target holds for the routed block: netlist cells count with the growth that the flow expects
+    growth = float(settings.get("FLOORPLAN_CELL_GROWTH", 0))
+    check(1.0 <= growth <= 1.3, f"flow cell growth setting {growth} is outside 1.0 to 1.3")
+    utilisation = 100.0 * (netlist_area * growth + macro_area) / core_area
     placed_utilisation = 100.0 * (placed_area + macro_area) / core_area
     check(abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
           f"utilisation {utilisation:.2f}% is more than a point from 53%")
@@ -463,7 +466,7 @@ def main():
 
     print(f"die {die_width:.3f} x {die_height:.3f} um, core {(core[2] - core[0]) / units:.3f} x "
           f"{(core[3] - core[1]) / units:.3f} um")
-    print(f"utilisation {utilisation:.2f}% of netlist cells and macros, {placed_utilisation:.2f}% with taps "
+    print(f"utilisation {utilisation:.2f}% of netlist cells with growth and macros, {placed_utilisation:.2f}% with taps "
           f"and repair cells ({len(cells)} cells, {len(macros)} macros)")
     print(f"scan chains {chains}, lengths {min(lengths)} to {max(lengths)}, {len(on_chain)} scan flops")
     for failure in failures:
