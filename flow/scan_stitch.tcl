@@ -1,3 +1,4 @@
+set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set lane_count 4
@@ -127,9 +128,22 @@ foreach flops $chains {
             }
         }
     }
-    $scan_out connect $net
+
+    # the port gets a buffer of its own, since the last flop's output also drives logic
+    set last [lindex $flops end]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    lassign [$last getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
 
     utl::report [format "scan chain %2d: %5d flops on %s, from %s to %s" $chain [llength $flops] \
         [clock_port [lindex $flops 0]] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
     incr chain
 }
+
+# supplies of the port buffers
+global_connect
