@@ -12,35 +12,44 @@ estimate from the plan have not been measured yet.
 Outline
 -------
 
+The floorplan script sizes the core from the synthesised netlist. The
+utilisation target holds for the routed block, so the cell area is counted with
+the growth that the clock trees, timing repair and hold buffers bring. The
+clock and route runs measured that growth at 1.13 (run record
+``r03_clock_route``).
+
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
      - Basis
-   * - Cell area, scan flops included
-     - 8,000 um2
-     - estimate from the plan (about 50,000 placed cells)
+   * - Cell area at synthesis, scan flops included
+     - 9,239 um2
+     - synthesis at one accumulation row
    * - Register-file macros, 8 x 8.36 x 28 um
      - 1,872.6 um2
      - macro LEF
    * - Bank macros, 4 x 33.25 x 46.8 um
      - 6,224.4 um2
      - macro LEF
-   * - Core area at 53% utilisation
-     - 16,097 / 0.53 = 30,372 um2
-     - estimate from the plan
-   * - Outline at 2:1
-     - 123.2 x 246.5 um, set to 123 x 247 um
-     - estimate from the plan
-   * - Utilisation of 123 x 247 um
-     - 53.0%
-     - estimate from the plan
+   * - Core area at 53%
+     - (9,239 x 1.13 + 8,097) / 0.53 = 34,975 um2
+     - floorplan script
+   * - Core
+     - 131.706 x 265.410 um
+     - rows of the site grid inside a 1.08 um margin
+   * - Die
+     - 133.866 x 267.732 um, exactly 2:1
+     - floorplan script
+   * - Utilisation of the routed block
+     - 53.1% (cells, taps and macros over the core)
+     - targets report, run record ``r04_signoff``
 
-The outline is set again from the cell area of the first synthesis. The
-sizing parameter ``ACCUMULATION_ROWS`` moves the cell count most, by about
-1,900 cells a row. Its range of 1 to 4 gives about 48,000 to 54,000 placed
-cells, or 52.0% to 55.1% in the outline above.
+The plan estimated 8,000 um2 of cells and an outline of 123 x 247 um. The
+front ends came out larger than planned (run record ``r01_first_synthesis``),
+which widened the outline by about 9%. The columns below keep the plan's
+widths at the west edge and the bank column's position from the east edge.
 
 Columns
 -------
