@@ -12,6 +12,10 @@ two 200-bit words per core cycle to the line transmitter on the east edge. A
 416-bit receive-path bus passes through the block from east to west.
 
 The block is built in ASAP7 and implemented flat as one level, ``accentor_ilv``.
+The RTL that implements this specification is frozen at commit 156d2a3. A
+later change to it needs a reason from a report, a review or a failing test,
+recorded with the run records.
+
 The ports, registers and configuration packets are specified in the
 Accentor-ILV interface manual. The review findings against this plan and their
 fixes are in the Accentor-ILV design review.
