@@ -8,7 +8,8 @@ block's own hazards in operation, at its limits, on errors and in mode changes.
 The plan's budgets were recomputed, and a fault was kept only where a failing
 case showed it. The plan and the Accentor-ILV specification were corrected for
 every finding. Rows 16 to 19 come from a second review of the corrected plan,
-and the specification now answers them.
+and the specification now answers them. Rows 20 and 21 were found in the
+layout runs.
 
 A test below is a run of the top-level testbench (``test=NAME``).
 
@@ -170,3 +171,22 @@ A test below is a run of the top-level testbench (``test=NAME``).
        ``line_valid`` without an error. Only a bypass change keeps
        ``line_valid`` high.
      - ``change``
+   * - 20
+     - The core was sized at 53% of the synthesised cells and macros, and the
+       clock trees, timing repair and hold buffers then grew the cells by 13%,
+       so the routed block read 57%.
+     - minor
+     - The floorplan counts the cells with the measured growth of 1.13, which
+       makes the core 7% larger. The routed block reads 53.15%.
+     - targets report, run record ``r04_signoff``
+   * - 21
+     - The plan allowed about 8,000 cells for clock trees, repair and hold
+       buffers on top of 42,000 cells of logic. The lane front ends came out
+       at 24,000 cells against 13,600, and the flow added about 12,000 cells
+       (490 clock buffers, a 491-buffer ``scan_en`` tree, and repair and hold
+       buffers) to the 55,513 of synthesis.
+     - minor
+     - No change to the function. The block places 67,476 cells besides taps
+       and fill against the plan's 50,000, and the interleaver runs at one
+       accumulation row, the end of its range nearest the plan.
+     - run records ``r01_first_synthesis`` and ``r04_signoff``
