@@ -54,6 +54,10 @@ widths at the west edge and the bank column's position from the east edge.
 Columns
 -------
 
+The positions below are those of the routed block (run record
+``r04_signoff``). The floorplan script finds the macros by their place in the
+hierarchy and sets the columns from the core's edges.
+
 .. list-table::
    :header-rows: 1
 
@@ -62,41 +66,40 @@ Columns
      - Width (um)
      - Contents
    * - Lane strip
-     - 0 to 18
-     - 18
+     - 1.08 to 17.98
+     - 16.9
      - four bands, one front end each with lane 0 at the south, and feedthrough
        stage 2 along the edge
    * - Buffer macros
-     - 18 to 26.4
-     - 8.4
+     - 17.98 to 26.34
+     - 8.36
      - in each band, two ``fakeregfile_64x64`` stacked and mirrored so that
-       every pin faces east at x = 26.4
+       every pin faces east
    * - Read and crossbar
-     - 26.4 to 74.75
-     - 48.35
+     - 26.34 to 84.51
+     - 58.17
      - read registers at the macro pins, crossbar input tracks along the full
        height, and the mapper, interleaver logic, encoders and gearbox of each
        line lane in its own half
    * - Banks
-     - 74.75 to 108
+     - 84.51 to 117.76
      - 33.25
      - four ``fakeram7_64x256`` in one column with their pins facing west, the
        two banks of each line lane in its half, and ``config_port`` and the
        ``cclk`` entry in the gap at mid-height
    * - East channel
-     - 108 to 123
-     - 15
+     - 117.76 to 132.79
+     - 15.03
      - feedthrough stage 1 and output buffering
 
-A band is 247 / 4 = 61.75 um tall. Its two register files take 2 x 28 = 56 um,
-which leaves 5.75 um between the macros of adjacent bands. The buffer column
-is 0.04 um wider than the macro. The bank column is exactly the bank's width of
-33.25 um. The four banks take 4 x 46.8 = 187.2 um of the height, and with the
-banks at the north and south core edges the gap at mid-height is 59.8 um.
+A band is 265.41 / 4 = 66.35 um tall. Its two register files take 2 x 28 = 56
+um. The four banks take 4 x 46.8 = 187.2 um of the height, and with the banks
+at the north and south core edges the gap at mid-height runs from y = 96.48 to
+170.64 um, 74.16 um.
 
 Channels beside macros are at least 14 um wide, because shorter rows get no
-tap cells. The lane strip (18 um), the read column (48.35 um) and the east
-channel (15 um) meet this. Rows in the 5.75 um gaps between bands run on from
+tap cells. The lane strip (16.9 um), the read column (58.17 um) and the east
+channel (15.03 um) meet this. Rows in the 5.75 um gaps between bands run on from
 the lane strip into the read column, so they are not short rows.
 
 The cell area is shared out over the columns in proportion to the units' cell
@@ -167,7 +170,7 @@ Pins
      - 75 (M5)
 
 Bit k of ``ft_in`` lies at the height of bit k of ``ft_out``, so the 416 bits
-are about 0.59 um apart on each edge. The 247 um edges hold 5,145 M4 tracks.
+are about 0.64 um apart on each edge. The 265.4 um edges hold 5,529 M4 tracks.
 
 Routing
 -------
@@ -252,11 +255,11 @@ Clocks
 All five clocks are mutually asynchronous. Every tree has an insertion delay of
 at most 350 ps and a skew of at most 80 ps, macro clock pins included. The
 ``cclk`` tree runs a trunk from the east pin to the middle column and a spine
-north and south on upper layers, and reaches the read ports at x = 26.4 and
+north and south on upper layers, and reaches the read ports at x = 26.34 and
 feedthrough stage 2 at the west edge. Its farthest sink is about
-123 + 123.5 = 246.5 um from the pin. Each ``lclk`` tree covers its band, about
-26 um by 62 um, and ends at the write clock pins of its two register files at
-x = 26.4.
+133 + 133 = 266 um from the pin. Each ``lclk`` tree covers its band, about
+26 um by 66 um, and ends at the write clock pins of its two register files at
+x = 26.34.
 
 The write and read clock pins of a register file lie 0.1 um apart on its east
 face, so each macro joins a lane tree and the core tree. Both pins are balanced
