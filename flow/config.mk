@@ -34,7 +34,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 53
-# routed cell area over synthesised cell area with scan flops, measured in the clock and route runs
+# the outline is frozen, so the width is given; the growth (routed cell area over synthesised cell
+# area with scan flops) only predicts the routed utilisation in the floorplan report and check
+export FLOORPLAN_DIE_WIDTH = 133.866
 export FLOORPLAN_CELL_GROWTH = 1.13
 export FLOORPLAN_ASPECT_RATIO = 2
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
