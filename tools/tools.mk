@@ -1,6 +1,6 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 # slow corner views, three thresholds, macros last
 VT_FLAVOURS := LVT RVT SLVT
