@@ -42,8 +42,9 @@ PLACED_DEF := $(PLACE_DIR)/$(DESIGN).def
 PLACED_NETLIST := $(PLACE_DIR)/$(DESIGN).v
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+# one thread count for every tool, so that a rebuild repeats the layout exactly
 RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(abspath $(FLOW_DIR)) $(FLOW_TOOL_VARS)
+	WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(TOOL_THREADS) $(FLOW_TOOL_VARS)
 LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	fakeregfile_64x64.lef fakeram7_64x256.lef)

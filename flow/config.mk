@@ -5,7 +5,7 @@ export PLATFORM = asap7
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
 
-export NUM_CORES ?= 4
+export NUM_CORES ?= 8
 
 # inputs
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/accentor_ilv.v
