@@ -123,47 +123,49 @@ eco: $(FINAL_DEF)
 
 # hand-off views from the final database
 VIEWS_DIR := $(BUILD)/views
-VIEWS_WORK := $(FLOW_DIR)/views
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 VIEW_RUN = VIEW_DB=$(abspath $(FINAL_DIR)/$(DESIGN).odb) VIEW_SPEF=$(abspath $(FINAL_DIR)/$(DESIGN).spef) $(ROUTER_RUN)
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .spef .lef _slow.lib _fast.lib \
+	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
 .PHONY: views view-gds view-lef view-lib view-netlist view-spef view-sdc
 
-views: view-gds view-lef view-lib view-netlist view-spef view-sdc
+views: $(VIEW_FILES)
+view-gds: $(VIEWS_DIR)/$(DESIGN).gds
+view-netlist: $(VIEWS_DIR)/$(DESIGN).v
+view-spef: $(VIEWS_DIR)/$(DESIGN).spef
+view-lef: $(VIEWS_DIR)/$(DESIGN).lef
+view-lib: $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
+view-sdc: $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
-view-gds: $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/$(DESIGN).%: $(FINAL_DEF)
 	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
+	cp $(FINAL_DIR)/$(DESIGN).$* $@
 
-view-netlist: $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DEF) flow/view_abstract.tcl
 	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
+	VIEW_FILE=$(abspath $@) $(VIEW_RUN) flow/view_abstract.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
+		|| { tail -n 20 $(VIEWS_DIR)/lef.log; exit 1; }
 
-view-spef: $(FINAL_DEF)
+# one corner a session, so that neither view takes the other's delays
+# $(1): corner, $(2): its Liberty files
+define VIEW_LIBERTY
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(FINAL_DEF) flow/view_timing.tcl constraints/func.sdc
 	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_DIR)/$(DESIGN).spef $(VIEWS_DIR)/
+	VIEW_LIBS="$(2) $(MACRO_LIBS)" VIEW_SDC=constraints/func.sdc VIEW_LIBRARY=$(DESIGN)_$(1) \
+		VIEW_FILE=$$(abspath $$@) $$(VIEW_RUN) flow/view_timing.tcl > $(VIEWS_DIR)/$(1)_lib.log 2>&1 \
+		|| { tail -n 20 $(VIEWS_DIR)/$(1)_lib.log; exit 1; }
+endef
+$(eval $(call VIEW_LIBERTY,slow,$(SLOW_LIBS)))
+$(eval $(call VIEW_LIBERTY,fast,$(FAST_LIBS)))
 
-view-lef: $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DEF) flow/view_constraints.tcl constraints/%.sdc
 	mkdir -p $(VIEWS_DIR)
-	VIEW_FILE=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) $(VIEW_RUN) flow/view_abstract.tcl
-
-# one corner a session, so that neither view takes the other's delays, and no driving cell,
-# which would count in every arc from a port
-view-lib: $(FINAL_DEF)
-	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_WORK)/func_undriven.sdc
-	VIEW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" VIEW_SDC=$(VIEWS_WORK)/func_undriven.sdc VIEW_LIBRARY=$(DESIGN)_slow \
-		VIEW_FILE=$(abspath $(VIEWS_DIR)/$(DESIGN)_slow.lib) $(VIEW_RUN) flow/view_timing.tcl
-	VIEW_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" VIEW_SDC=$(VIEWS_WORK)/func_undriven.sdc VIEW_LIBRARY=$(DESIGN)_fast \
-		VIEW_FILE=$(abspath $(VIEWS_DIR)/$(DESIGN)_fast.lib) $(VIEW_RUN) flow/view_timing.tcl
-
-view-sdc: $(FINAL_DEF)
-	mkdir -p $(VIEWS_DIR)
-	for mode in func shift; do \
-		VIEW_SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" VIEW_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
-			VIEW_SDC=constraints/$$mode.sdc VIEW_FILE=$(abspath $(VIEWS_DIR))/$(DESIGN)_$$mode.sdc \
-			$(VIEW_RUN) flow/view_constraints.tcl || exit 1; \
-	done
+	VIEW_SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" VIEW_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+		VIEW_SDC=constraints/$*.sdc VIEW_FILE=$(abspath $@) \
+		$(VIEW_RUN) flow/view_constraints.tcl > $(VIEWS_DIR)/$*_sdc.log 2>&1 \
+		|| { tail -n 20 $(VIEWS_DIR)/$*_sdc.log; exit 1; }
 
 # bench
 BENCH_FILES := tb/lane_streams.sv tb/reference_model.sv tb/accentor_ilv_tb.sv
@@ -301,6 +303,59 @@ targets:
 	$(call TARGET_FIGURES,fast,$(FAST_LIBS))
 	python3 scripts/targets_format.py --slow $(TARGETS_DIR)/slow.figures --fast $(TARGETS_DIR)/fast.figures \
 		--report $(TARGETS_DIR)/targets.txt --table $(TARGETS_DIR)/gray_pointers.rst $(addprefix --limit ,$(TARGET_LIMITS))
+
+# arrival of the scan enable at every scan flop and clock gate, released from its constant
+# in each mode, at the slow corner
+SCAN_ENABLE_DIR := $(BUILD)/scan_enable
+SCAN_ENABLE_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+SCAN_ENABLE_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+
+.PHONY: scan-enable
+
+scan-enable:
+	rm -rf $(SCAN_ENABLE_DIR)
+	mkdir -p $(SCAN_ENABLE_DIR)
+	for mode in func shift; do \
+		SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) SCAN_ENABLE_SDC=constraints/$$mode.sdc \
+			SCAN_ENABLE_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SCAN_ENABLE_MODE=$$mode SCAN_ENABLE_PORT=$(SCAN_ENABLE) \
+			SCAN_ENABLE_FILE=$(SCAN_ENABLE_DIR)/$$mode.txt $(ROUTER_RUN) scripts/scan_enable_report.tcl \
+			> $(SCAN_ENABLE_DIR)/$$mode.log 2>&1 || { tail -n 20 $(SCAN_ENABLE_DIR)/$$mode.log; exit 1; }; \
+		grep 'scan enable report' $(SCAN_ENABLE_DIR)/$$mode.log; \
+	done
+	{ cat $(SCAN_ENABLE_DIR)/func.txt; echo; cat $(SCAN_ENABLE_DIR)/shift.txt; } > $(SCAN_ENABLE_DIR)/report.txt
+
+# the views and the Gray pointer table of the same database, in one folder for the top
+HANDOFF_DIR := $(BUILD)/handoff
+GRAY_TABLE := $(TARGETS_DIR)/gray_pointers.rst
+
+.PHONY: handoff
+
+$(GRAY_TABLE): $(FINAL_DEF)
+	$(MAKE) targets TARGETS_DB=$(FINAL_DIR)/$(DESIGN).odb TARGETS_SPEF_slow=$(FINAL_DIR)/$(DESIGN).spef \
+		TARGETS_SPEF_fast=$(FINAL_DIR)/$(DESIGN).spef
+
+handoff: $(VIEW_FILES) $(GRAY_TABLE)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(VIEW_FILES) $(GRAY_TABLE) $(HANDOFF_DIR)/
+	{ echo "$(DESIGN) hand-off from $(realpath $(FINAL_DIR)/$(DESIGN).odb)"; \
+	  echo "written by the scripts at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with changes')"; \
+	  echo "slow corner SS 0.63 V 100 C, fast corner FF 0.77 V 0 C, one parasitics file for both"; \
+	  echo; \
+	  printf '%-24s %s\n' \
+	    $(DESIGN).gds "layout" \
+	    $(DESIGN).lef "abstract: pins on their edges, M1 to M9 blocked over the die" \
+	    $(DESIGN).v "routed netlist" \
+	    $(DESIGN).spef "extracted parasitics" \
+	    $(DESIGN)_slow.lib "timing model at SS, functional mode, ports undriven" \
+	    $(DESIGN)_fast.lib "timing model at FF, functional mode, ports undriven" \
+	    $(DESIGN)_func.sdc "functional constraints, budgets from the clock edge at the port" \
+	    $(DESIGN)_shift.sdc "scan shift constraints, budgets from the clock edge at the port" \
+	    $(notdir $(GRAY_TABLE)) "spread and delay of the eight Gray pointer buses at SS and FF"; \
+	  echo; \
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(VIEW_FILES) $(GRAY_TABLE)); \
+	} > $(HANDOFF_DIR)/manifest.txt
+	cat $(HANDOFF_DIR)/manifest.txt
 
 # the whole sign-off: layout to GDS with the ECO stage, the views, the sign-off command and the own checks
 .PHONY: signoff own-checks

@@ -11,6 +11,28 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 
+# budgets are written from the clock edge at the clock port, as the top sees it, so the clock
+# ports keep no driving cell: its delay would count in every mean arrival and the top
+# times its own driver into the pin
+rename set_driving_cell block_set_driving_cell
+proc set_driving_cell {args} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set ports {}
+    foreach port [lindex $args end] {
+        if {[get_full_name $port] ni $clock_ports} {
+            lappend ports $port
+        }
+    }
+    if {[llength $ports]} {
+        block_set_driving_cell {*}[lrange $args 0 end-1] $ports
+    }
+}
+
 # the block's port delays count from a register's clock pin inside it, which the top does not
 # see, so each is written as a number from the clock edge at the port: the late bound with the
 # mean arrival at the slow corner, the early one with that at the fast corner
