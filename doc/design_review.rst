@@ -43,9 +43,11 @@ A test below is a run of the top-level testbench (``test=NAME``).
      - At one row of write accumulation, two messages in one cycle completed
        the row, and after a prefetch read the next words found no slot.
      - serious
-     - Each delayed path has a two-word spill register. At one row the
-       completed row is written in the cycle it completes, ahead of any read.
-     - ``workload`` at ``ACCUMULATION_ROWS`` 1 to 4 (2 is signed off)
+     - At one row, a word that arrives with the last word of a row waits in a
+       one-word spill register, and the completed row is written in the next
+       cycle, which never falls in a cycle that reads the same bank.
+     - every test at ``ACCUMULATION_ROWS`` 1 to 4 (``make bench-depths``),
+       and the whole bench in sign-off at 1, the built depth
    * - 4
      - A lane that relocked in a later marker period had its markers 5 to 20
        bits away from those of the other lanes, which row alignment could not
@@ -113,8 +115,9 @@ A test below is a run of the top-level testbench (``test=NAME``).
      - The 33 um bank column was narrower than the 33.25 um bank, and four
        bands of 62 um overran the 247 um outline.
      - minor
-     - The bank column runs from 74.75 to 108 um, and the bands are 61.75 um
-       tall.
+     - The bank column is exactly one bank wide and the bands are a quarter
+       of the core height. In the routed block the bank column runs from
+       84.51 to 117.76 um and the bands are 66.35 um tall.
      - floorplan check in CI
    * - 13
      - With the two register files of a band placed back to back, one read
@@ -124,18 +127,21 @@ A test below is a run of the top-level testbench (``test=NAME``).
        faces the read column.
      - floorplan check in CI
    * - 14
-     - The 248-message path takes 140.05 ns on average and up to 141.0 ns for
-       one word, above the specification's 140 ns.
+     - The 248-message path takes 140.05 ns on average and up to 141.05 ns
+       for one word, above the specification's 140 ns.
      - minor
      - None. The 248-message depth and the 140 ns bound cannot both hold. The
-       depth is kept, and the bound is listed as a miss with its figure.
-     - model's delay figure printed by the testbench
+       depth is kept, and the bound is listed as a miss with its figure in
+       ``signoff/pending``.
+     - model's delay figure printed by the testbench, run record
+       ``r04_signoff``
    * - 15
      - The placed-cell range for ``ACCUMULATION_ROWS`` 1 to 4 was overstated.
      - minor
-     - A row costs about 1,900 cells, so the range is about 48,000 to 54,000
-       placed cells.
-     - first synthesis cell count in ``runs/``
+     - A row costs about 2,400 synthesised cells (57,917 at two rows against
+       55,525 at one). The block is built at one row and places 67,476 cells
+       besides taps and fill.
+     - run records ``r01_first_synthesis`` and ``r04_signoff``
    * - 16
      - A reset of the earliest lane at 43 ns of skew let alignment start
        between the markers of the early and late lanes. The lanes re-slipped
@@ -176,17 +182,20 @@ A test below is a run of the top-level testbench (``test=NAME``).
        clock trees, timing repair and hold buffers then grew the cells by 13%,
        so the routed block read 57%.
      - minor
-     - The floorplan counts the cells with the measured growth of 1.13, which
-       makes the core 7% larger. The routed block reads 53.15%.
+     - The floorplan counted the cells with the measured growth of 1.13,
+       which made the core 7% larger, and that outline of 133.866 x 267.732 um
+       is now frozen. The routed block reads 53.2%.
      - targets report, run record ``r04_signoff``
    * - 21
      - The plan allowed about 8,000 cells for clock trees, repair and hold
-       buffers on top of 42,000 cells of logic. The lane front ends came out
-       at 24,000 cells against 13,600, and the flow added about 12,000 cells
-       (490 clock buffers, a 491-buffer ``scan_en`` tree, and repair and hold
-       buffers) to the 55,513 of synthesis.
+       buffers on top of 42,000 cells of logic. Synthesis gave 55,513 cells,
+       22,149 of them in the lane front ends against 13,600. The flow added
+       12,933 cells and removed 970: 5,630 hold buffers, 4,384 repair and slew
+       buffers and remapped cells (932 of them in the ``scan_en`` tree), 1,686
+       port buffers, 612 clock buffers and 621 tie and scan output cells.
      - minor
      - No change to the function. The block places 67,476 cells besides taps
        and fill against the plan's 50,000, and the interleaver runs at one
        accumulation row, the end of its range nearest the plan.
-     - run records ``r01_first_synthesis`` and ``r04_signoff``
+     - Accentor-ILV specification, Size budget, from the netlists of run
+       record ``r04_signoff``

@@ -6,17 +6,20 @@ it is wide. Data flows from west to east across the narrow width. The four host
 lanes enter on the west edge, each in its own quarter-height band, and the two
 line lanes leave on the east edge, line lane 0 in the south half and line lane 1
 in the north half. The 416-bit receive-path feedthrough crosses in the other
-direction on M6 between register stages at the two edges. Figures marked as an
-estimate from the plan have not been measured yet.
+direction through two register stages. The measured figures below come from
+the routed block of run record ``r04_signoff`` (commit d0fb1c0) unless another
+run is named.
 
 Outline
 -------
 
-The floorplan script sizes the core from the synthesised netlist. The
-utilisation target holds for the routed block, so the cell area is counted with
-the growth that the clock trees, timing repair and hold buffers bring. The
-clock and route runs measured that growth at 1.13 (run record
-``r03_clock_route``).
+The outline is frozen at 133.866 x 267.732 um. The floorplan script derived it
+from the synthesised netlist at commit d0fb1c0, and it now takes that width as
+given (``FLOORPLAN_DIE_WIDTH``), so changes to repair or scan cannot move the
+outline. The utilisation target holds for the routed block, so the cell area
+was counted with the growth that the clock trees, timing repair and hold
+buffers bring. The clock and route runs measured that growth at 1.13 (run
+record ``r03_clock_route``).
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +44,12 @@ clock and route runs measured that growth at 1.13 (run record
      - rows of the site grid inside a 1.08 um margin
    * - Die
      - 133.866 x 267.732 um, exactly 2:1
-     - floorplan script
+     - floorplan script, frozen
+   * - Cell area of the routed block
+     - 10,294 um2, 1.11 times the area at synthesis
+     - sign-off, run record ``r04_signoff``
    * - Utilisation of the routed block
-     - 53.1% (cells, taps and macros over the core)
+     - 53.2% (cells, taps and macros over the core)
      - targets report, run record ``r04_signoff``
 
 The plan estimated 8,000 um2 of cells and an outline of 123 x 247 um. The
@@ -54,9 +60,10 @@ widths at the west edge and the bank column's position from the east edge.
 Columns
 -------
 
-The positions below are those of the routed block (run record
-``r04_signoff``). The floorplan script finds the macros by their place in the
-hierarchy and sets the columns from the core's edges.
+The floorplan script finds the macros by their place in the hierarchy, places
+them and sets the columns from the core's edges. Standard cells have no region
+or fence. Timing-driven global placement decides where each unit's cells go,
+so a column holds whatever placement put there.
 
 .. list-table::
    :header-rows: 1
@@ -64,86 +71,148 @@ hierarchy and sets the columns from the core's edges.
    * - Column
      - x (um)
      - Width (um)
-     - Contents
+     - Contents in the routed block
    * - Lane strip
      - 1.08 to 17.98
      - 16.9
-     - four bands, one front end each with lane 0 at the south, and feedthrough
-       stage 2 along the edge
+     - four bands with lane 0 at the south, the host input registers at their
+       pins and part of each front end
    * - Buffer macros
      - 17.98 to 26.34
      - 8.36
-     - in each band, two ``fakeregfile_64x64`` stacked and mirrored so that
-       every pin faces east
+     - in each band, two ``fakeregfile_64x64`` stacked and mirrored (``FN``)
+       so that every pin faces east
    * - Read and crossbar
      - 26.34 to 84.51
      - 58.17
-     - read registers at the macro pins, crossbar input tracks along the full
-       height, and the mapper, interleaver logic, encoders and gearbox of each
-       line lane in its own half
+     - the rest of the front ends, the buffers' read side, pointers and
+       synchronisers, the crossbar, mappers, interleaver logic, the
+       configuration registers and both feedthrough stages
    * - Banks
      - 84.51 to 117.76
      - 33.25
      - four ``fakeram7_64x256`` in one column with their pins facing west, the
-       two banks of each line lane in its half, and ``config_port`` and the
-       ``cclk`` entry in the gap at mid-height
+       two banks of each line lane in its half, and in the gap at mid-height
+       the encoders' codeword registers and the configuration port registers
    * - East channel
      - 117.76 to 132.79
      - 15.03
-     - feedthrough stage 1 and output buffering
+     - the gearboxes with their line-word output registers, and port buffers
 
 A band is 265.41 / 4 = 66.35 um tall. Its two register files take 2 x 28 = 56
-um. The four banks take 4 x 46.8 = 187.2 um of the height, and with the banks
-at the north and south core edges the gap at mid-height runs from y = 96.48 to
-170.64 um, 74.16 um.
+um, which leaves 10.88 um between the macros of adjacent bands. The four banks
+take 4 x 46.8 = 187.2 um of the height, and with the banks at the north and
+south core edges the gap at mid-height runs from y = 96.48 to 170.64 um,
+74.16 um.
 
 Channels beside macros are at least 14 um wide, because shorter rows get no
 tap cells. The lane strip (16.9 um), the read column (58.17 um) and the east
-channel (15.03 um) meet this. Rows in the 5.75 um gaps between bands run on from
-the lane strip into the read column, so they are not short rows.
+channel (15.03 um) meet this. Rows in the gaps between bands run on from the
+lane strip into the read column, so they are not short rows.
 
-The cell area is shared out over the columns in proportion to the units' cell
-counts:
+The placed cells by column, counted by their position in the routed DEF with
+taps and fill left out (run record ``r04_signoff``):
 
 .. list-table::
    :header-rows: 1
 
    * - Column
-     - Units
-     - Cells (estimate from the plan)
-     - Cell area
-     - Free area
+     - Cells
+     - Cell area (um2)
+     - Row area (um2)
      - Density
    * - Lane strip
-     - front ends, half of the feedthrough
-     - 14,025
-     - 2,656 um2
-     - 4,446 um2
-     - 60%
+     - 10,233
+     - 1,642
+     - 4,485
+     - 37%
+   * - Buffer macros, between the macros
+     - 654
+     - 101
+     - 346
+     - 29%
    * - Read and crossbar
-     - buffers, deskew, crossbar, mappers, interleavers, encoders, gearboxes
-     - 26,300
-     - 4,980 um2
-     - 11,942 um2
+     - 43,382
+     - 6,525
+     - 15,439
      - 42%
    * - Bank gap
-     - ``config_port``
-     - 1,500
-     - 284 um2
-     - 1,988 um2
-     - 14%
+     - 4,412
+     - 787
+     - 2,466
+     - 32%
    * - East channel
-     - half of the feedthrough
-     - 425
-     - 80 um2
-     - 3,705 um2
-     - 2%
+     - 8,795
+     - 1,239
+     - 3,989
+     - 31%
+   * - Whole block
+     - 67,476
+     - 10,294
+     - 
+     - 
 
-The lane strip is the densest column. The east channel is nearly empty, but it
-cannot be narrower than 14 um.
+The plan put the front ends in the lane strip at 60% density. Placement moved
+more than half of them into the read column instead (2,580 of the 6,112
+front-end registers lie in the lane strip and 3,375 in the read column), which
+leaves the lane strip at 37%. The read column holds two thirds of the cells.
+
+.. list-table:: Registers of the main stages (run record ``r04_signoff``)
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - x (um)
+     - Median x (um)
+   * - Host input (``u_front_end*.host_word``)
+     - 400
+     - 1.2 to 36.3
+     - 2.0
+   * - Buffer read (``u_buffer*.read_register``)
+     - 496
+     - 28.5 to 60.2
+     - 53.3
+   * - Crossbar (``u_crossbar.xbar_data``)
+     - 400
+     - 59.4 to 86.7
+     - 75.0
+   * - Message (``u_mapper*.msg0``, ``msg1``)
+     - 480
+     - 65.7 to 94.6
+     - 81.9
+   * - Interleaver output (``u_interleaver*.out0``, ``out1``)
+     - 480
+     - 67.6 to 120.3
+     - 91.8
+   * - Codeword (``u_encoder*.codeword``)
+     - 512
+     - 75.2 to 121.4
+     - 109.8
+   * - Line-word output (``u_gearbox*.line_data``)
+     - 400
+     - 120.6 to 131.3
+     - 130.1
+   * - Feedthrough stage 1 (``u_feedthrough.east_stage``)
+     - 416
+     - 36.8 to 130.8
+     - 65.2
+   * - Feedthrough stage 2 (``u_feedthrough.west_stage``)
+     - 416
+     - 28.9 to 105.2
+     - 51.8
+
+The feedthrough stages are not at the edges, as the plan had them. Placement
+pulled both into the read column, so the long wires of the feedthrough run
+from the pins to the stages, and the two stages lie close together. The
+feedthrough port budgets pass sign-off in both modes (run record
+``r04_signoff``).
 
 Pins
 ----
+
+The pin script places the pins of each edge on the lowest layer of that
+edge's direction from the macro pin layer up, with a free track between
+neighbouring pins.
 
 .. list-table::
    :header-rows: 1
@@ -151,52 +220,65 @@ Pins
    * - Edge
      - Ports
      - Pins
-     - M4 tracks a pin
+     - Layer
+     - Tracks a pin
    * - West
      - ``host_data0`` to ``host_data3``, ``lclk0`` to ``lclk3`` and
        ``lane_rst_n0`` to ``lane_rst_n3`` in band i, ``ft_out`` over the full
        height
      - 824
-     - 6.2
+     - M4
+     - 6.8
    * - East
      - ``line_data0`` in the south half, ``line_data1`` in the north half,
-       ``ft_in`` over the full height, ``cfg_*``, ``cclk`` and ``core_rst_n``
-       at mid-height, ``line_valid``
+       ``ft_in`` over the full height, ``cfg_*``, ``cclk``, ``core_rst_n``
+       and ``line_valid`` at mid-height
      - 887
-     - 5.8
+     - M4
+     - 6.3
    * - North
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 34
-     - 75 (M5)
+     - M5
+     - 82
 
 Bit k of ``ft_in`` lies at the height of bit k of ``ft_out``, so the 416 bits
-are about 0.64 um apart on each edge. The 265.4 um edges hold 5,529 M4 tracks.
+are 0.62 to 0.67 um apart on each edge. The 267.7 um edges hold 5,578 M4
+tracks and the north edge 2,789 M5 tracks (routed DEF, run record
+``r04_signoff``).
 
 Routing
 -------
 
-Signals route on M1 to M7. M8 and M9 carry only the power mesh. The macros
-block M1 to M4, so wires cross them on M5 to M7.
+Signals route on M2 to M7. M8 and M9 carry only the power mesh. The macros
+block M1 to M4, so wires cross them on M5 to M7. No bus has a layer or a route
+guide of its own, so the router chose every layer. The port nets, from the pin
+to the first cell, were routed as below (routed DEF, run record
+``r04_signoff``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Bus
+   * - Nets
      - Wires
-     - Layer
-     - Share of tracks
-   * - Feedthrough, stage 1 to stage 2
+     - Routed length (um)
+     - Layers by length
+   * - ``ft_in``
      - 416
-     - M6, across the full width
-     - 11% of the 3,859 M6 tracks over the height
-   * - Line words, output register to pin
+     - 22,657
+     - M6 69%, M4 24%, others 7%
+   * - ``ft_out``
+     - 416
+     - 22,037
+     - M6 67%, M4 25%, others 8%
+   * - ``line_data0``, ``line_data1``
      - 400
-     - M6, over the bank column
-     - 21% of the M6 tracks, with the feedthrough
-   * - Crossbar inputs
+     - 4,500
+     - M3 44%, M5 25%, M7 13%, others 18%
+   * - ``host_data0`` to ``host_data3``
      - 400
-     - M7 and M5, along the full height of the read column
-     - 53% of the 755 M7 tracks in the column, 23% of M5 and M7 together
+     - 2,325
+     - M3 35%, M4 26%, M5 25%, M2 13%
 
 Power grid
 ----------
@@ -245,26 +327,101 @@ Clocks
    * - ``cclk``
      - 881.5 ps
      - east pin at mid-height
-     - read ports of the eight register files, the four banks, all core
-       logic, feedthrough stages 1 and 2
+     - 7,981 sinks: the read ports of the eight register files, the four
+       banks, all core logic and both feedthrough stages
    * - ``lclk0`` to ``lclk3``
      - 941 ps
      - west pin in band i
-     - front end i and the write ports of its two register files
+     - 1,601 sinks each: front end i and the write ports of its two
+       register files
 
-All five clocks are mutually asynchronous. Every tree has an insertion delay of
-at most 350 ps and a skew of at most 80 ps, macro clock pins included. The
-``cclk`` tree runs a trunk from the east pin to the middle column and a spine
-north and south on upper layers, and reaches the read ports at x = 26.34 and
-feedthrough stage 2 at the west edge. Its farthest sink is about
-133 + 133 = 266 um from the pin. Each ``lclk`` tree covers its band, about
-26 um by 66 um, and ends at the write clock pins of its two register files at
-x = 26.34.
+All five clocks are mutually asynchronous. The tree builder builds each tree
+from its clock pin under a skew bound of 40 ps, with ``BUFx4``, ``BUFx8`` and
+``BUFx12f`` of the low threshold voltage (``CTS_ARGS`` in ``flow/config.mk``).
+No script places a clock buffer or sets the shape of a tree.
 
-The write and read clock pins of a register file lie 0.1 um apart on its east
-face, so each macro joins a lane tree and the core tree. Both pins are balanced
-with their own trees. Port registers are clocked close to the mean arrival of
-their tree, because the port budgets count from that arrival.
+The 20 macro clock pins are taken off their clock nets before the build
+(``flow/clock_prepare.tcl``), because the builder would otherwise give the
+macros a tree of their own, clocked apart from their registers. After the
+build, ``flow/clock_finish.tcl`` finds for each macro clock pin the nearest
+leaf of its own clock and connects the pin, behind a new buffer of the leaf
+buffer's cell, to the net that drives that leaf buffer. A macro clock pin
+loads about 25 fF, as much as a whole leaf of registers, so it would slow the
+leaf it joined. The nearest cell of the chosen leaf lay 2.9 to 18.7 um from
+the macro pin. The write and read clock pins of a register file lie 0.1 um
+apart on its east face, so each register file hangs on a lane tree and on the
+core tree.
+
+The first levels of the ``cclk`` tree as the builder made them (clock stage
+log, run record ``r04_signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Location (um)
+   * - 0
+     - one ``BUFx12f``
+     - (131.7, 133.7), beside the pin
+   * - 1
+     - one ``BUFx12f``
+     - (80.9, 138.0), at the west side of the bank gap
+   * - 2
+     - four ``BUFx12f``
+     - (81.1, 53.5), (81.4, 97.5), (75.7, 156.6) and (81.4, 209.5)
+
+Below these the ``cclk`` tree runs 6 to 8 levels from pin to register, with
+381 buffers, 308 of them leaf buffers and 86 of them behind the 36 clock
+gates. Each ``lclk`` tree has three levels: one root buffer in its band, five
+to seven buffers below it, and 39 to 60 leaf buffers. The four lane trees have
+49, 51, 66 and 45 buffers.
+
+.. list-table:: Clock trees (targets report, run record ``r04_signoff``)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS (ps)
+     - Skew at SS (ps)
+     - Insertion at FF (ps)
+     - Skew at FF (ps)
+   * - ``cclk``
+     - 273.4
+     - 63.3
+     - 157.8
+     - 40.1
+   * - ``lclk0``
+     - 166.0
+     - 33.7
+     - 89.3
+     - 18.7
+   * - ``lclk1``
+     - 163.0
+     - 33.3
+     - 88.7
+     - 20.4
+   * - ``lclk2``
+     - 184.3
+     - 43.3
+     - 98.0
+     - 22.1
+   * - ``lclk3``
+     - 171.8
+     - 32.0
+     - 91.8
+     - 17.4
+
+Insertion is the latest clock arrival at a register or macro clock pin, and
+skew is that arrival less the earliest one, both with the 5% derates and the
+extracted parasitics. The limits are 350 ps and 80 ps. The builder's own
+figure for the ``cclk`` registers was 15.6 ps of skew. The targets report
+counts the macro clock pins, the derates and the routed wires as well, which
+brings the skew to 63.3 ps at SS.
+
+Port registers are clocked close to the mean arrival of their tree, because
+the port budgets count from that arrival. Sign-off found every ``cclk`` port
+register within 10.1 ps of the mean arrival and every ``lclk`` port register
+within 4.7 ps, at SS (run record ``r04_signoff``).
 
 Crossings
 ---------
@@ -303,10 +460,91 @@ Crossings
 
 Every crossing is constrained by a maximum delay of 600 ps that ignores clock
 latency, with its hold check removed, because the two clocks have no phase
-relation. The first synchroniser stage of every pointer bit is placed beside
-its source register, and each pointer bus is routed as a group to keep the
-spread within 250 ps. The spread and delay of the eight pointer buses are
-measured from the routed database at both corners.
+relation (``constraints/func.sdc``). No script places the synchroniser stages
+or routes a pointer bus as a group. Timing-driven placement under these
+maximum delays put each pointer's source register and its first and second
+synchroniser stages close together in the read column, where the 56 source
+registers lie between x = 44.8 and 58.3 um. A first stage lies 0.9 to 10.3 um from
+its source register, and a second stage 1.2 to 7.7 um from its first stage
+(routed DEF, run record ``r04_signoff``).
+
+The first stage is not moved next to its source register on purpose. That
+would lengthen the wire from the first to the second stage, and the delay of
+that wire comes out of the time that the first stage has to settle. The
+measured delay and spread of the eight pointer buses are well inside their
+bounds:
+
+.. list-table:: Gray pointer buses (targets report, run record ``r04_signoff``)
+   :header-rows: 1
+
+   * - Bus
+     - From
+     - To
+     - Spread at SS (ps)
+     - Delay at SS (ps)
+     - Spread at FF (ps)
+     - Delay at FF (ps)
+   * - Write pointer 0
+     - ``lclk0``
+     - ``cclk``
+     - 53.9
+     - 123.2
+     - 23.8
+     - 56.7
+   * - Read pointer 0
+     - ``cclk``
+     - ``lclk0``
+     - 72.1
+     - 135.3
+     - 34.5
+     - 62.2
+   * - Write pointer 1
+     - ``lclk1``
+     - ``cclk``
+     - 52.9
+     - 118.6
+     - 24.0
+     - 54.6
+   * - Read pointer 1
+     - ``cclk``
+     - ``lclk1``
+     - 71.9
+     - 138.7
+     - 34.3
+     - 63.6
+   * - Write pointer 2
+     - ``lclk2``
+     - ``cclk``
+     - 51.0
+     - 116.7
+     - 23.4
+     - 53.7
+   * - Read pointer 2
+     - ``cclk``
+     - ``lclk2``
+     - 77.9
+     - 135.9
+     - 34.3
+     - 62.5
+   * - Write pointer 3
+     - ``lclk3``
+     - ``cclk``
+     - 54.1
+     - 124.0
+     - 23.7
+     - 57.1
+   * - Read pointer 3
+     - ``cclk``
+     - ``lclk3``
+     - 83.2
+     - 140.1
+     - 36.3
+     - 64.8
+
+Delay runs from the source register's clock pin to the first stage, and spread
+is the latest arrival of a bus bit at its first stage less the earliest, both
+with the 5% derates and the extracted parasitics. The bounds are 600 ps and
+250 ps.
 
 Elastic-buffer depth
 --------------------
@@ -323,7 +561,7 @@ Elastic-buffer depth
    * - Word delay inside a front end
      - 3
    * - Smallest synchronised fill at which reading starts
-     - 6
+     - 4
    * - Fill of the latest lane when reading starts
      - 7 to 8
    * - Fill of the earliest lane when reading starts
@@ -355,43 +593,48 @@ the mean clock arrival at the port registers.
 
    * - Path
      - Time available
-     - Plan
+     - Layout (run record ``r04_signoff``)
    * - ``host_data`` pin to input register
      - 941 - 28 - 375 = 538 ps
-     - register within 10 um of its pin
+     - input registers at x = 1.2 to 36.3 um, median 2.0 um
    * - Output register to ``line_data`` pin
      - 881.5 - 26 - 400 = 455.5 ps
-     - register west of the banks, about 50 um of M6 over them
+     - output registers in the east channel, x = 120.6 to 131.3 um
    * - Configuration pins to and from their registers
      - 881.5 - 26 - 485 = 370.5 ps
-     - registers at the pins, mid-height
+     - port registers around the bank gap, median x = 96.9 um
    * - Feedthrough pins to and from their stages
      - 881.5 - 26 - 440 = 415.5 ps
-     - stage 1 at the east pins, stage 2 at the west pins
+     - stages in the read column, up to about 105 um from their pins
    * - Feedthrough stage 1 to stage 2
-     - about 790 ps for about 110 um
-     - buffered wire on M6
+     - about 790 ps
+     - the two stages close together in the read column
    * - Read register to crossbar register
      - about 790 ps for up to 200 um and a 16:1 select
-     - input tracks along the height, select in the output's half
+     - read registers at x = 28.5 to 60.2 um, crossbar registers at 59.4 to
+       86.7 um
    * - Macro inputs at FF
      - 50 to 55 ps of hold after derate
-     - one or two hold cells an input, room left at the pins
+     - 72 hold buffers on paths into macro inputs
 
 The 790 ps of the internal paths is the 855.5 ps left after the setup
 uncertainty, less the launching flop's clock-to-output and the capturing
 flop's setup. The minimum input delay of 40 ps on ``host_data`` leaves 30 ps
-above the hold uncertainty. The macros carry 1,680 data, address and enable
-inputs (78 on each register file, 264 on each bank), so one or two hold cells
-an input come to about 1,700 to 3,400 cells. The macro Liberty has a typical
-view only, so the constraints derate the macros by 10%, and figures on macro
-paths are estimates. SLVT cells are at most 28% of all cells.
+above the hold uncertainty. Sign-off passed every path with a worst setup
+slack of +66.4 ps at SS and a worst hold slack of +7.9 ps at FF (run record
+``r04_signoff``). Hold repair added 5,630 hold buffers over the block, and only
+72 of them lie on paths into the macros' 1,680 data, address and enable
+inputs. The macro Liberty has a typical view only, so the constraints derate
+the macros by 10%, and figures on macro paths are estimates. SLVT cells are
+0.6% of all cells (427 of 67,476, targets report, run record
+``r04_signoff``) against a limit of 28%.
 
 Bypass latency
 --------------
 
 In bypass, every bit leaves at most nine ``cclk`` cycles after the read that
-took it from the elastic buffer.
+took it from the elastic buffer. The bench measured nine cycles (``latency``,
+run record ``r04_signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -399,31 +642,31 @@ took it from the elastic buffer.
    * - Cycle
      - Stage
      - Register at its end
-     - Place
+     - Median x (um), run record ``r04_signoff``
    * - 1
      - buffer macro read
      - read register
-     - at the macro pins, x = 26.4
+     - 53.3
    * - 2
      - crossbar select
      - crossbar register
-     - in the line lane's half of the read column
+     - 75.0
    * - 3
      - symbol mapper and message assembly
      - message register
-     - read column
+     - 81.9
    * - 4
      - interleaver path select
      - interleaver output register
-     - read column
+     - 91.8
    * - 5
      - extended Hamming encode
      - codeword register
-     - read column
+     - 109.8
    * - 6
      - gearbox insert, pad and extract
      - output register (``line_data``)
-     - west of the banks
+     - 130.1
    * - 7 to 9
      - waits for the idle read in each 363 cycles, the second read of a pair
        and a codeword that straddles two line words

@@ -1,13 +1,14 @@
 Accentor-ILV integration notes
 ==============================
 
-``accentor_ilv`` is a hard block of about 123 x 247 um (estimate from the plan)
-that sits between the host SerDes to the west and the line transmitter to the
-east. The DSP carries two copies, one for each 400G flow. Each copy takes its
-own four host lanes and hands two 200-bit line words per core cycle to the
-line transmitter. A 416-bit receive-path bus passes through each copy from east
-to west. The ports and registers are given in the Accentor-ILV interface, and
-the floorplan in Accentor-ILV floorplan and clocking.
+``accentor_ilv`` is a hard block of 133.866 x 267.732 um that sits between the
+host SerDes to the west and the line transmitter to the east. Each copy takes
+its own four host lanes and hands two 200-bit line words per core cycle to the
+line transmitter. A 416-bit receive-path bus passes through each copy from
+east to west. The ports and registers are given in the Accentor-ILV interface,
+and the floorplan in Accentor-ILV floorplan and clocking. The measured figures
+below come from the routed block of run record ``r04_signoff`` (commit
+d0fb1c0), which passed sign-off, unless another run is named.
 
 Hand-off views
 --------------
@@ -70,15 +71,102 @@ view.
 Placement of the copies
 -----------------------
 
-Both copies keep the host lanes on the west edge and the line words on the east
-edge, so each is placed unrotated or mirrored about its horizontal axis. A
-mirrored copy has line word 0 in its north half and its scan ports on its south
-edge. The block uses M1 to M7 for signals and M8 and M9 for its power mesh, and
-its LEF obstructs every routing layer, so the top routes no signal across it.
+The DSP carries two copies, one for each 400G flow, and both sit between the
+host SerDes and the line transmitter. Both copies keep the host lanes on the
+west edge and the line words on the east edge, so each is placed unrotated or
+mirrored about its horizontal axis. A mirrored copy has line word 0 in its
+north half and its scan ports on its south edge. The block uses M2 to M7 for
+signals and M8 and M9 for its power mesh, and its LEF obstructs every routing
+layer from M1 to M9, so the top routes no signal across it.
 
 The two copies are identical and both return 0x41494C56 from ``ID``. Each
 copy has its own configuration stream, resets and scan ports, and the top
 tells them apart by these connections.
+
+Pins
+----
+
+Every signal pin is a shape 0.024 um wide and 0.096 um long at the die edge,
+on M4 on the west and east edges and on M5 on the north edge, with a free
+track between neighbouring pins. The positions below are pin centres (LEF and
+DEF of run record ``r04_signoff``). The pin script ``flow/pins.tcl`` places
+them from the port table, so a rebuilt block keeps them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Position (um)
+   * - West
+     - M4
+     - ``ft_out[415:0]``
+     - 416
+     - y = 1.404 to 266.172, bit k at the height of ``ft_in[k]``
+   * - West
+     - M4
+     - ``host_data0`` to ``host_data3``
+     - 400
+     - y = 1.500 to 67.212, 67.836 to 133.548, 134.220 to 199.932 and
+       200.556 to 266.268
+   * - West
+     - M4
+     - ``lclk0`` to ``lclk3``
+     - 4
+     - y = 34.044, 100.380, 166.716 and 233.100
+   * - West
+     - M4
+     - ``lane_rst_n0`` to ``lane_rst_n3``
+     - 4
+     - y = 34.668, 101.004, 167.388 and 233.724
+   * - East
+     - M4
+     - ``ft_in[415:0]``
+     - 416
+     - y = 1.404 to 266.172
+   * - East
+     - M4
+     - ``line_data0[199:0]``
+     - 200
+     - y = 1.500 to 121.500
+   * - East
+     - M4
+     - ``cfg_in_data[31:0]``
+     - 32
+     - y = 121.884 to 132.444
+   * - East
+     - M4
+     - ``cfg_in_valid``, ``cfg_in_ready``, ``core_rst_n``, ``cclk``,
+       ``line_valid``, ``cfg_out_ready``, ``cfg_out_valid``
+     - 7
+     - y = 132.732, 133.116, 133.548, 133.788, 134.220, 134.460 and 134.844
+   * - East
+     - M4
+     - ``cfg_out_data[31:0]``
+     - 32
+     - y = 135.132 to 145.692
+   * - East
+     - M4
+     - ``line_data1[199:0]``
+     - 200
+     - y = 146.076 to 266.268
+   * - North
+     - M5
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 32
+     - x = 3.036 to 130.860, chain by chain from the west
+   * - North
+     - M5
+     - ``scan_en``, ``scan_mode``
+     - 2
+     - x = 65.004 and 68.892
+
+The feedthrough pins share the west and east edges with the host and line
+pins. Bit k of ``ft_in`` and ``ft_out`` lies at the same height on both edges,
+0.62 to 0.67 um from its neighbours, so the top can run the receive-path bus
+straight up to the block on both sides.
 
 Clocks
 ------
@@ -109,11 +197,64 @@ elastic buffer is read in 340 of every 363 core cycles. A frequency offset
 drifts the buffers until an over- or underflow sets an error and restarts
 alignment.
 
-Inside the block every tree has an insertion delay of at most 350 ps and a skew
-of at most 80 ps. The Liberty views carry the measured insertion. Port budgets
-count from the mean arrival of the clock at the block's port registers, not
-from the clock pin, so the top's registers that face the block must be clocked
-at that arrival, or the difference comes out of the top's share of the path.
+Port budgets count from the mean arrival of the clock at the block's port
+registers, not from the clock pin (``at_mean_arrival`` in the constraints). The
+top's registers that face the block must therefore be clocked at that arrival,
+or the difference comes out of the top's share of the path. The mean arrivals
+come from sign-off and the insertion and skew from the targets report, both
+with the 5% derates and the extracted parasitics (run record ``r04_signoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at port registers, SS (ps)
+     - Mean arrival at port registers, FF (ps)
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+     - Skew at SS (ps)
+     - Skew at FF (ps)
+   * - ``cclk``
+     - 237.6
+     - 135.6
+     - 273.4
+     - 157.8
+     - 63.3
+     - 40.1
+   * - ``lclk0``
+     - 147.3
+     - 79.5
+     - 166.0
+     - 89.3
+     - 33.7
+     - 18.7
+   * - ``lclk1``
+     - 145.8
+     - 78.8
+     - 163.0
+     - 88.7
+     - 33.3
+     - 20.4
+   * - ``lclk2``
+     - 158.6
+     - 84.9
+     - 184.3
+     - 98.0
+     - 43.3
+     - 22.1
+   * - ``lclk3``
+     - 153.8
+     - 82.7
+     - 171.8
+     - 91.8
+     - 32.0
+     - 17.4
+
+Insertion is the latest arrival at a register or macro clock pin, and skew is
+that arrival less the earliest one. The limits inside the block are 350 ps of
+insertion and 80 ps of skew on every clock. Every port register lies within
+10.1 ps of its clock's mean arrival at SS. The Liberty views carry the
+insertion as minimum and maximum clock-tree paths on each clock pin.
 
 Resets
 ------
@@ -188,64 +329,215 @@ through the same gate. No other path runs from an input to an output. The
 scan ports are timed in the ``shift`` mode at 10 ns, with the delays of the
 shift SDC.
 
-Feedthrough
------------
+Timing exceptions
+-----------------
 
-``ft_in[415:0]`` enters on the east edge and ``ft_out[415:0]`` leaves on the
-west edge two ``cclk`` cycles later, through exactly two register stages, one at
-each edge. Bit k lies at the same height on both edges, about 0.59 um from its
-neighbours, so the top can run the receive-path bus straight up to the block on
-both sides. The budget is 440 ps outside the block at each end. The stages are
-``cclk`` scan flops on the core chains, so ``ft_out`` carries shift data while
-``scan_en`` is 1.
-
-Power
------
-
-The supplies ``VDD`` and ``VSS`` are the M9 straps of the block's mesh, which
-run the full height of the block. The top's grid must join every strap. The
-block holds the static drop from its M9 pins to every cell rail within 3% per
-rail. Drops add along the hierarchy, so the drop in the top's grid up to the M9
-pins comes on top of the block's 3%, and the top must hold its own share of the
-chip's limit. The macros count 2.5 mW per ``fakeram7_64x256`` and 1.2 mW per
-``fakeregfile_64x64``, 19.6 mW in each copy. Each copy counts with the power of
-its own workload run.
-
-Gray pointer buses
-------------------
-
-The block delivers a table of the delay and spread of each of its eight Gray
-pointer buses at SS and FF, measured on the routed database. The delay runs
-from the source flop to the first synchroniser stage, and the spread is the
-largest difference in arrival between the bits of one bus.
+The exceptions below are in both modes' constraints (``constraints/func.sdc``
+and ``constraints/shift.sdc``) and in the SDC views. A top that times the block
+flat, from its netlist and SPEF, must keep every one of them. Each maximum
+delay ignores clock latency, and each comes with its hold check removed.
 
 .. list-table::
    :header-rows: 1
 
+   * - From
+     - To
+     - Maximum delay
+     - Reason
+   * - ``core_rst_n``
+     - ``u_core_reset.stage*``
+     - 600 ps
+     - asynchronous reset at the pin, released through its synchroniser, so
+       removal is not checked
+   * - ``lane_rst_n`` i
+     - ``u_lane_reset`` i ``.stage*``
+     - 600 ps
+     - as above, one for each lane
+   * - ``lclk`` i
+     - first stage of each write-pointer synchroniser of buffer i
+     - 600 ps
+     - Gray pointer that changes one bit a row, and no phase relation between
+       the clocks
+   * - ``cclk``
+     - first stage of each read-pointer synchroniser of buffer i
+     - 600 ps
+     - as above
+   * - ``lclk`` i
+     - first stage of each lane-status synchroniser of lane i in
+       ``u_deskew``
+     - 600 ps
+     - locked, in reset, overflow and slip error, each synchronised alone
+   * - ``lclk`` i
+     - ``u_deskew.lane_numbers*``
+     - 600 ps
+     - held by the lane while locked and taken when the synchronised locked
+       bit rises
+   * - ``cclk``
+     - first stage of the request synchroniser of ``u_settings`` i
+     - 600 ps
+     - request held until acknowledged
+   * - ``lclk`` i
+     - first stage of the acknowledge synchroniser of ``u_settings`` i
+     - 600 ps
+     - acknowledge held until the request falls
+   * - ``u_settings`` i ``.transfer*``
+     - ``lclk`` i
+     - 600 ps
+     - settings held from the request until the next transfer and taken once
+       the request is synchronised
+
+The constraints also set ``scan_mode`` and ``scan_en`` to 0 in the ``func``
+mode and to 1 in the ``shift`` mode, and derate the macros by 10% because their
+Liberty has a typical view only. Sign-off's crossing check found 374
+crossings in the ``func`` mode, all through the synchronisers and held
+registers above and none unlisted (run record ``r04_signoff``).
+
+Feedthrough
+-----------
+
+``ft_in[415:0]`` enters on the east edge and ``ft_out[415:0]`` leaves on the
+west edge two ``cclk`` cycles later, through exactly two register stages. The
+budget is 440 ps outside the block at each end. The stages are ``cclk`` scan
+flops on the core chains, so ``ft_out`` carries shift data while ``scan_en``
+is 1. Placement put both stages in the read column, not at the edges, so most
+of the feedthrough's wire lies between the pins and the stages (Accentor-ILV
+floorplan and clocking, Columns).
+
+Power
+-----
+
+The supplies ``VDD`` and ``VSS`` are pins on M9, twelve straps each, 1.6 um
+wide, 10.8 um apart and running from y = 1.071 to 266.499 um. The ``VDD``
+straps are centred at x = 8.28 to 127.08 um and the ``VSS`` straps at x = 5.08
+to 123.88 um (LEF of run record ``r04_signoff``). The top's grid must join
+every strap.
+
+The block's share of the chip's static drop is 3% per rail, from its M9 pins
+to every cell rail. Drops add along the hierarchy, so the drop in the top's
+grid up to the M9 pins comes on top of the block's, and the top must hold its
+own share of the chip's limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop
+     - Worst place
+   * - ``VDD``
+     - 2.80% (19.6 mV)
+     - ``u_buffer3.u_sram_lo.u_macro``, (22.2, 219.1) um
+   * - ``VSS``
+     - 2.58% (18.1 mV)
+     - ``u_buffer0.u_sram_lo.u_macro``, (22.2, 18.2) um
+
+Sign-off computed the drop at the typical corner, 0.7 V, with the activity of
+the workload run and ideal supplies at the M9 pins (run record
+``r04_signoff``). The macros count 2.5 mW per ``fakeram7_64x256`` and 1.2 mW
+per ``fakeregfile_64x64``, 19.6 mW in each copy. Their Liberty has a typical
+view only, so the drop figures are estimates. The block draws 130.5 mW at TT on
+the workload, 81.1 mW of it counted in the macros (sign-off power check, run
+record ``r04_signoff``), which is an estimate for the same reason. Each copy
+counts with the power of its own workload.
+
+Gray pointer buses
+------------------
+
+The block delivers the delay and spread of each of its eight Gray pointer
+buses at SS and FF, measured on the routed database with the 5% derates and
+the extracted parasitics. The delay runs from the source register's clock pin
+to the first synchroniser stage, and the spread is the latest arrival of a bus
+bit at its first stage less the earliest. The bounds are 600 ps of delay and
+250 ps of spread, and every bus meets them.
+
+.. list-table:: Gray pointer buses (targets report, run record ``r04_signoff``)
+   :header-rows: 1
+
    * - Bus
-     - Bits
      - From
      - To
-     - Delay bound
-     - Spread bound
-   * - write pointer of buffer h (h = 0 to 3)
-     - 7
-     - ``lclk`` h
+     - Spread at SS (ps)
+     - Delay at SS (ps)
+     - Spread at FF (ps)
+     - Delay at FF (ps)
+   * - Write pointer 0
+     - ``lclk0``
      - ``cclk``
-     - 600 ps
-     - 250 ps
-   * - read pointer of buffer h (h = 0 to 3)
-     - 7
+     - 53.9
+     - 123.2
+     - 23.8
+     - 56.7
+   * - Read pointer 0
      - ``cclk``
-     - ``lclk`` h
-     - 600 ps
-     - 250 ps
+     - ``lclk0``
+     - 72.1
+     - 135.3
+     - 34.5
+     - 62.2
+   * - Write pointer 1
+     - ``lclk1``
+     - ``cclk``
+     - 52.9
+     - 118.6
+     - 24.0
+     - 54.6
+   * - Read pointer 1
+     - ``cclk``
+     - ``lclk1``
+     - 71.9
+     - 138.7
+     - 34.3
+     - 63.6
+   * - Write pointer 2
+     - ``lclk2``
+     - ``cclk``
+     - 51.0
+     - 116.7
+     - 23.4
+     - 53.7
+   * - Read pointer 2
+     - ``cclk``
+     - ``lclk2``
+     - 77.9
+     - 135.9
+     - 34.3
+     - 62.5
+   * - Write pointer 3
+     - ``lclk3``
+     - ``cclk``
+     - 54.1
+     - 124.0
+     - 23.7
+     - 57.1
+   * - Read pointer 3
+     - ``cclk``
+     - ``lclk3``
+     - 83.2
+     - 140.1
+     - 36.3
+     - 64.8
 
-The measured figures join the table from the first routed database. None has
-been measured yet.
+Each bus has seven bits. Each write pointer runs from ``lclk`` h to ``cclk``
+and each read pointer from ``cclk`` to ``lclk`` h, both through three-flop
+synchronisers.
 
-Scan
-----
+Known weaknesses
+----------------
+
+* The block does not decode the standard's per-lane unique marker bytes. It
+  takes the lane number of a FEC lane from bits 3:0 of the marker's UM0 field,
+  a field of the project's own, so the host side must place the lane number
+  there, or the lane-order check holds ``line_valid`` low (Accentor-ILV
+  specification, Alignment markers).
+* The macros have typical-only Liberty views. The constraints derate them by
+  10%, and every figure on a macro path, the macro power and the static drop
+  are estimates.
+* The longest interleaver path takes 141.05 ns for one word and 140.05 ns on
+  average, against the specification's 140 ns (bench figure, run record
+  ``r04_signoff``). The specification's 248-message depth fixes that delay, so
+  the miss stands in ``signoff/pending``.
+
+Scan chains
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -272,9 +564,14 @@ Scan
      - output of chain k on bit k
 
 Chains 0 to 3 are clocked by ``lclk0`` to ``lclk3`` and chains 4 to 15 by
-``cclk``, each of about 800 flops (estimate from the plan). In the ``shift``
-mode ``scan_mode`` and ``scan_en`` are 1 and all five clocks run at 10 ns
-(100 MHz), so the top must be able to drive the lane clock pins as well as
-``cclk`` from its test clock. In the ``func`` mode both scan controls are 0,
-and the top ties them low or drives them from its test controller. Only
-``func`` and ``shift`` are timed. The two copies bring 32 chains to the top.
+``cclk``, each of about 800 flops (estimate from the plan). Only ``func`` and
+``shift`` are timed. The two copies bring 32 chains to the top.
+
+Scan enable
+-----------
+
+In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and all five clocks
+run at 10 ns (100 MHz), so the top must be able to drive the lane clock pins
+as well as ``cclk`` from its test clock. In the ``func`` mode both scan
+controls are 0, and the top ties them low or drives them from its test
+controller.

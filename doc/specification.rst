@@ -403,3 +403,191 @@ Feedthrough
 ``ft_in`` passes to ``ft_out`` through exactly two ``cclk`` register stages, one
 at each edge. The stages have no reset, so a reset of this block never
 interrupts the receive path.
+
+Size budget
+-----------
+
+The plan gave the units about 42,000 cells and the clock trees, repair and
+hold buffers about 8,000 more, or about 50,000 placed cells. The table sets the
+plan's estimates beside the cells counted in the synthesised netlist
+(``build/synth/accentor_ilv.v``) and in the routed netlist
+(``build/flow/final/accentor_ilv.v``) of run record ``r04_signoff`` (commit
+d0fb1c0, one accumulation row). Macros, taps and fill are not counted.
+
+Synthesis names every register by its place in the hierarchy (for example
+``u_front_end0.host_word[77]``) but numbers the combinational cells without
+one. A register counts in the unit of its prefix. A combinational cell counts
+in the unit whose registers or macros its output reaches through other
+combinational cells. A cell that reaches only output ports counts in the unit
+of the registers that drive it, and a cell that reaches several units counts
+on a row of its own. In the routed netlist a cell kept from synthesis keeps its
+unit, and the cells that the flow added are counted by kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Plan
+     - Synthesised
+     - Routed
+   * - ``lane_front_end``
+     - 4
+     - 13,600
+     - 22,149
+     - 21,769
+   * - ``elastic_buffer``
+     - 4
+     - 1,400
+     - 3,695
+     - 3,611
+   * - ``settings_handshake``
+     - 4
+     - in ``config_port``
+     - 907
+     - 906
+   * - ``deskew_control``
+     - 1
+     - 500
+     - 626
+     - 626
+   * - ``lane_crossbar``
+     - 1
+     - 4,000
+     - 4,003
+     - 3,956
+   * - ``symbol_mapper``
+     - 2
+     - 3,200
+     - 2,487
+     - 2,472
+   * - ``convolutional_interleaver``
+     - 2
+     - 9,200 at two rows
+     - 9,113
+     - 9,058
+   * - ``hamming_encoder``
+     - 4
+     - 1,600
+     - 1,735
+     - 1,624
+   * - ``line_gearbox``
+     - 2
+     - 6,400
+     - 7,860
+     - 7,621
+   * - ``config_port``
+     - 1
+     - 1,500
+     - 866
+     - 852
+   * - ``feedthrough``
+     - 1
+     - 850
+     - 1,664
+     - 1,664
+   * - ``reset_sync``
+     - 5
+     - 
+     - 15
+     - 15
+   * - cells shared by several units
+     - 
+     - 
+     - 377
+     - 369
+   * - scan output placeholders, replaced by the chain stitch
+     - 
+     - 
+     - 16
+     - 0
+   * - Units in all
+     - 
+     - about 42,000
+     - 55,513
+     - 54,543
+   * - Hold buffers
+     - 
+     - 
+     - 
+     - 5,630
+   * - Timing repair buffers and inverters
+     - 
+     - 
+     - 
+     - 3,379
+   * - Logic remapped by timing repair
+     - 
+     - 
+     - 
+     - 641
+   * - Slew and load buffers
+     - 
+     - 
+     - 
+     - 364
+   * - Input port buffers
+     - 
+     - 
+     - 
+     - 835
+   * - Output port buffers
+     - 
+     - 
+     - 
+     - 851
+   * - Clock tree buffers
+     - 
+     - 
+     - 
+     - 592
+   * - Macro clock pin buffers
+     - 
+     - 
+     - 
+     - 20
+   * - Tie cells
+     - 
+     - 
+     - 
+     - 606
+   * - Scan output buffers
+     - 
+     - 
+     - 
+     - 15
+   * - Added by the flow in all
+     - 
+     - about 8,000
+     - 
+     - 12,933
+   * - Block
+     - 
+     - about 50,000
+     - 55,513
+     - 67,476
+
+The chain stitch and timing repair removed or replaced 970 cells of
+synthesis, so the units hold 54,543 cells after routing. The block is 35%
+above the plan's 50,000 placed cells for the following reasons:
+
+* Each front-end sub-stream compares the 48 common marker bits at all 25 bit
+  positions (100 comparators of 48 bits a host lane), and keeps 125 history
+  and 124 delay flops for the slip and word delay (run record
+  ``r01_first_synthesis``).
+* Every ASAP7 flop has an inverted output only, so a register bit used in
+  true form also costs an inverter. The feedthrough is 832 flops and 832
+  inverters against the plan's 850 cells.
+* Each elastic buffer has 236 registers, 124 of them its read register,
+  which the plan's 350 cells did not cover.
+* Each gearbox has 673 registers for its 400-bit buffer and 200-bit output
+  word, with the insert and extract shifts between them.
+* The flow added 12,933 cells against about 8,000. Hold repair placed 5,630
+  buffers, of which only 72 lie on paths into macro inputs. The ``scan_en``
+  net takes 932 of the repair and slew buffers, and nearly every port bit
+  has a buffer of its own (1,686 in all).
+
+The configuration port and the four settings transfers come to 1,773
+synthesised cells against the plan's 1,500 for both, and the mappers came out below the plan.
+The per-unit table of run record ``r01_first_synthesis`` is at two
+accumulation rows.

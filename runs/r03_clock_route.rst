@@ -97,3 +97,14 @@ which the floorplan sized the core from the synthesised netlist.
 
 Sign-off's slack and electrical checks passed on run 2. A full sign-off run
 on the canonical build follows in ``r04_signoff``.
+
+The paragraph on the macro clock pins is wrong about the top of the tree. It
+says that the tree starts with a trunk buffer at the middle column and spine
+buffers north and south, as the floorplan plans it, but no script places these
+buffers. The tree builder builds every tree from its clock pin under the 40 ps
+skew bound, and ``flow/clock_finish.tcl`` only reports the first levels that
+the builder made. On the database of run record ``r04_signoff`` these are one
+buffer beside the east pin, one at (80.9, 138.0) um on the west side of the
+bank gap and four below it at x = 75.7 to 81.4 um, two in each half. The
+Accentor-ILV floorplan and clocking manual, Clocks, describes the tree as
+built.
