@@ -51,9 +51,9 @@ LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
 PICTURE = PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # each stage starts from the database of the one before and runs again when its own scripts change
-PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_nets.tcl \
 	flow/scan_swap.tcl flow/scan_stitch.tcl flow/place_report.tcl
-CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/clock_finish.tcl
+CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/scan_order.tcl flow/clock_finish.tcl
 FINAL_SCRIPTS := flow/final_checks.tcl
 
 .PHONY: flow place place-ci floorplan-check clock route final eco

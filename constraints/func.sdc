@@ -60,7 +60,7 @@ set_output_delay {*}$outside(cclk) -min 0 [get_ports ft_out*]
 
 # scan ports carry nothing in functional operation; 100 ps outside keeps the chain ends short
 for {set chain 0} {$chain < 16} {incr chain} {
-    set clock [expr {$chain < 4 ? "lclk$chain" : "cclk"}]
+    set clock [expr {$chain < 8 ? "lclk[expr {$chain / 2}]" : "cclk"}]
     set_input_delay {*}$outside($clock) -max 100 [get_ports [format {scan_in[%d]} $chain]]
     set_input_delay {*}$outside($clock) -min 0 [get_ports [format {scan_in[%d]} $chain]]
     set_output_delay {*}$outside($clock) -max 100 [get_ports [format {scan_out[%d]} $chain]]

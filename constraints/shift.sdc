@@ -58,9 +58,9 @@ set_input_delay {*}$outside(cclk) -min 0 [get_ports ft_in*]
 set_output_delay {*}$outside(cclk) -max 440 [get_ports ft_out*]
 set_output_delay {*}$outside(cclk) -min 0 [get_ports ft_out*]
 
-# scan chains, 0 to 3 on their lane clocks and the rest on cclk
+# scan chains, 0 to 7 in pairs on the lane clocks and 8 to 15 on cclk
 for {set chain 0} {$chain < 16} {incr chain} {
-    set clock [expr {$chain < 4 ? "lclk$chain" : "cclk"}]
+    set clock [expr {$chain < 8 ? "lclk[expr {$chain / 2}]" : "cclk"}]
     set_input_delay {*}$outside($clock) -max 3000 [get_ports [format {scan_in[%d]} $chain]]
     set_input_delay {*}$outside($clock) -min 0 [get_ports [format {scan_in[%d]} $chain]]
     set_output_delay {*}$outside($clock) -max 3000 [get_ports [format {scan_out[%d]} $chain]]

@@ -680,23 +680,81 @@ so long paths found at placement are mended inside these stages.
 Scan
 ----
 
+The block holds 14,276 scan flops in 16 chains. Each chain stays inside one
+clock domain, so no lockup latch is needed, and each domain gets chains in
+proportion to its flops: two for each lane clock and eight for ``cclk``. A
+third chain on one lane clock would leave ``cclk`` seven chains of 1,132 flops,
+so this split gives the shortest longest chain.
+
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops (estimate from the plan)
-   * - 0 to 3
-     - ``lclk0`` to ``lclk3``
-     - about 800 each
-   * - 4 to 15
+     - Flops
+   * - 0 and 1
+     - ``lclk0``
+     - 794 and 795
+   * - 2 and 3
+     - ``lclk1``
+     - 794 and 795
+   * - 4 and 5
+     - ``lclk2``
+     - 794 and 795
+   * - 6 and 7
+     - ``lclk3``
+     - 795 and 794
+   * - 8 to 15
      - ``cclk``
-     - about 800 each
+     - 990 each
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` on the north edge, so no
-chain crosses a clock domain. The chains are stitched by location after the
-first global placement. In the ``shift`` mode all five clocks run at 10 ns
-with ``scan_mode`` and ``scan_en`` at 1, and a load of 800 flops takes 8 us.
-Reset synchroniser flops are on no chain, and no chain ends on the first stage
-of a synchroniser. Every clock gate takes ``scan_en`` as its test enable, and
-``scan_en`` is distributed through a buffer tree.
+The longest chain is 11% above the mean of 892 flops, and a load takes 990
+shifts (9.9 us at 100 MHz). Chain k runs from ``scan_in[k]`` to
+``scan_out[k]`` on the north edge, and the ports of the lane chains lie in the
+west half of that edge.
+
+The chains are stitched after the first global placement. Each domain is cut
+into equal regions, each cut across the longer side at the median flop, and the
+regions are numbered from the west. Inside a region the flops follow a Hilbert
+curve that starts and ends on the region's north side. Once the clock trees are
+built, and before the hold repair, every chain is ordered again by leaf of the
+tree: the flops of one leaf net follow one another, and the leaves follow the
+curve order of their centres. Two neighbours on one leaf see almost no skew,
+whereas a shift path between two leaves needed hold buffers in about one case
+in four at commit d0fb1c0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Longest
+     - Longest over mean
+     - Leaf changes along the chains
+     - Hold buffers on shift paths
+     - Hold buffers in the block
+   * - one for each lane clock, 12 for ``cclk``, stripe order (commit d0fb1c0)
+     - 1,589
+     - 78%
+     - 3,842
+     - 1,121
+     - 5,630
+   * - two for each lane clock, eight for ``cclk``, leaf order
+     - 990
+     - 11%
+     - 485
+     - 75
+     - 4,220
+
+The second row is the routed block of these scripts (``make final``). A hold
+buffer counts as on a shift path where it lies between the output of one scan
+flop and the scan input of the next. The leaf order makes the flop-to-flop
+shift wiring 28,200 um long, against 27,400 um at commit d0fb1c0.
+
+Reset synchroniser flops stay plain flops on no chain, as does the first stage
+of every synchroniser whose output feeds only its second stage. No chain ends
+on a flop that takes data from another clock within three gates, repair
+buffers not counted, because a synchroniser's first stage may drive nothing but
+its second stage. Each chain ends in a buffer of its own that drives
+``scan_out``. Every clock gate takes ``scan_en`` as its test enable, and
+``scan_en`` is distributed through a buffer tree. In the ``shift`` mode all
+five clocks run at 10 ns with ``scan_mode`` and ``scan_en`` at 1.

@@ -62,7 +62,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CTS_ARGS = -max_skew 40 -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
+# the chains are put in leaf order before the repair in clock_finish.tcl, which scan_order.tcl runs last
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/scan_order.tcl
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
 

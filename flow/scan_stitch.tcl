@@ -1,43 +1,85 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
-set lane_count 4
 
-proc clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set input [expr {[string match {ICG*} [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$driver findITerm $input] getNet]
-    }
-    return ""
+source $::env(FLOW_SCRIPTS)/scan_nets.tcl
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# snake through stripes of eight rows, west to east and back
-proc snake_order {flops} {
-    set block [ord::get_db_block]
-    set stripe [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+proc bounds {flops} {
+    lassign [centre [lindex $flops 0]] x_low y_low
+    set x_high $x_low
+    set y_high $y_low
+    foreach flop $flops {
+        lassign [centre $flop] x y
+        set x_low [expr {min($x_low, $x)}]
+        set x_high [expr {max($x_high, $x)}]
+        set y_low [expr {min($y_low, $y)}]
+        set y_high [expr {max($y_high, $y)}]
+    }
+    return [list $x_low $y_low $x_high $y_high]
+}
+
+# equal parts, each cut across the longer side of the box at the median flop
+proc split_region {flops parts} {
+    if {$parts == 1} {
+        return [list $flops]
+    }
+    lassign [bounds $flops] x_low y_low x_high y_high
+    set axis [expr {$x_high - $x_low >= $y_high - $y_low ? 0 : 1}]
     set keyed {}
     foreach flop $flops {
-        lassign [$flop getLocation] x y
-        set row [expr {$y / $stripe}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $flop]
+        lappend keyed [list [lindex [centre $flop] $axis] $flop]
+    }
+    set sorted {}
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $item 1]
+    }
+    set half [expr {$parts / 2}]
+    set cut [expr {[llength $sorted] * $half / $parts}]
+    return [concat [split_region [lrange $sorted 0 [expr {$cut - 1}]] $half] \
+        [split_region [lrange $sorted $cut end] [expr {$parts - $half}]]]
+}
+
+# position along a Hilbert curve on a grid of side by side cells, from cell (0, 0) to cell (side - 1, 0)
+proc curve_index {side x y} {
+    set index 0
+    for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+        set right [expr {($x & $step) ? 1 : 0}]
+        set up [expr {($y & $step) ? 1 : 0}]
+        incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+        if {!$up} {
+            if {$right} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+# the curve is stretched over the chain's own box and enters and leaves on its north side,
+# next to the scan ports; nearby flops then follow one another, so most shift paths stay
+# inside one leaf cluster of the clock tree
+proc curve_order {flops} {
+    set side 1024
+    lassign [bounds $flops] x_low y_low x_high y_high
+    set width [expr {$x_high - $x_low + 1}]
+    set height [expr {$y_high - $y_low + 1}]
+    set keyed {}
+    foreach flop $flops {
+        lassign [centre $flop] x y
+        set column [expr {($x - $x_low) * $side / $width}]
+        set row [expr {($y_high - $y) * $side / $height}]
+        lappend keyed [list [curve_index $side $column $row] $flop]
     }
     set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend ordered [lindex $item 1]
     }
     return $ordered
 }
@@ -67,31 +109,58 @@ foreach inst [$block getInsts] {
         dict lappend domains [clock_port $inst] $inst
     }
 }
-
-# one chain for each lane clock, the core clock's flops cut into equal runs for the rest
-set chains {}
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-    if {![dict exists $domains lclk$lane]} {
-        utl::error FLW 931 "no scan flops on lclk$lane"
+set domain_order {lclk0 lclk1 lclk2 lclk3 cclk}
+foreach domain $domain_order {
+    if {![dict exists $domains $domain]} {
+        utl::error FLW 931 "no scan flops on $domain"
     }
-    lappend chains [snake_order [dict get $domains lclk$lane]]
-    dict unset domains lclk$lane
 }
-set core_flops [snake_order [dict get $domains cclk]]
-dict unset domains cclk
-if {[dict size $domains]} {
-    utl::error FLW 932 "scan flops on clocks outside the chains: [dict keys $domains]"
+set stray [dict keys [dict remove $domains {*}$domain_order]]
+if {[llength $stray]} {
+    utl::error FLW 932 "scan flops on clocks outside the chains: $stray"
 }
-set core_chains [expr {$chain_count - $lane_count}]
-set total [llength $core_flops]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $total / $core_chains}]
-    set last [expr {($chain + 1) * $total / $core_chains - 1}]
-    lappend chains [lrange $core_flops $first $last]
+
+# chains go one at a time to the domain whose chains are longest, so the longest chain is as short as it can be
+set chains_of {}
+foreach domain $domain_order {
+    dict set chains_of $domain 1
+}
+for {set given [llength $domain_order]} {$given < $chain_count} {incr given} {
+    set busiest ""
+    foreach domain $domain_order {
+        set length [expr {double([llength [dict get $domains $domain]]) / [dict get $chains_of $domain]}]
+        if {$busiest eq "" || $length > $busiest_length} {
+            set busiest $domain
+            set busiest_length $length
+        }
+    }
+    dict incr chains_of $busiest
+}
+
+# each domain cut into compact regions, numbered from the west like the scan ports, one chain each
+set chains {}
+foreach domain $domain_order {
+    set keyed {}
+    foreach region [split_region [dict get $domains $domain] [dict get $chains_of $domain]] {
+        lassign [bounds $region] x_low y_low x_high y_high
+        lappend keyed [list [expr {$x_low + $x_high}] [expr {-($y_low + $y_high)}] $region]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        set flops [curve_order [lindex $item 2]]
+
+        # the chain's last flop drives scan_out too, so it must not be a synchroniser's first stage
+        for {set last [expr {[llength $flops] - 1}]} {$last >= 0 && [crossing_input [lindex $flops $last]]} {incr last -1} {}
+        if {$last < 0} {
+            utl::error FLW 933 "every flop of a $domain chain takes data from another clock"
+        }
+        set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+        lappend chains $flops
+    }
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set chain 0
+set longest 0
 foreach flops $chains {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -142,8 +211,12 @@ foreach flops $chains {
 
     utl::report [format "scan chain %2d: %5d flops on %s, from %s to %s" $chain [llength $flops] \
         [clock_port [lindex $flops 0]] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    set longest [expr {max($longest, [llength $flops])}]
     incr chain
 }
+set total [llength [concat {*}$chains]]
+utl::report [format "scan chains: %d flops in %d chains, longest %d, %.1f%% over the mean" $total $chain_count \
+    $longest [expr {100.0 * ($longest * $chain_count - $total) / $total}]]
 
 # supplies of the port buffers
 global_connect

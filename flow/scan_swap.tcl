@@ -1,6 +1,8 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+source $::env(FLOW_SCRIPTS)/scan_nets.tcl
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
     set scan_enable [odb::dbNet_create $block scan_en]
@@ -11,15 +13,6 @@ if {$scan_enable eq "NULL"} {
 # and feeds nothing but the D of the next stage; it stays a plain flop and off the chains
 proc is_flop {inst} {
     return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
 }
 
 proc first_stage {inst} {
@@ -74,22 +67,6 @@ proc first_stage {inst} {
         set net [[$next findITerm Y] getNet]
     }
     return 0
-}
-
-proc clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            return ""
-        }
-        set input [expr {[string match {ICG*} [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$driver findITerm $input] getNet]
-    }
-    return ""
 }
 
 set swapped 0

@@ -450,7 +450,7 @@ def main():
         if not flops:
             continue
         chains += 1
-        wanted = f"lclk{chain}" if chain < LANES else "cclk"
+        wanted = f"lclk{chain // 2}" if chain < 2 * LANES else "cclk"
         others = [flop for flop in flops if clock_root(flop) != wanted]
         check(not others, f"chain {chain} holds {len(others)} flops not on {wanted}, such as {others[:1]}")
         check(not first_stage(flops[-1]), f"chain {chain} ends on a first synchroniser stage, {flops[-1]}")

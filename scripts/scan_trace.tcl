@@ -98,7 +98,7 @@ foreach inst [$block getInsts] {
 set table [open $::env(SCAN_TABLE) w]
 set faults 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set expected_clock [expr {$chain < $lane_count ? "lclk$chain" : "cclk"}]
+    set expected_clock [expr {$chain < 2 * $lane_count ? "lclk[expr {$chain / 2}]" : "cclk"}]
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         utl::error FLW 963 "scan_in\[$chain\] is not connected"

@@ -97,8 +97,9 @@ module scan_tb;
     end
 
     for (genvar chain = 0; chain < CHAINS; chain++) begin : gen_chain
-        localparam int CLOCK = chain < LANES ? chain : LANES;
-        wire shift_clock = chain < LANES ? lclk[CLOCK] : cclk;
+        // two chains on each lane clock, then the core chains
+        localparam int CLOCK = chain < 2 * LANES ? chain / 2 : LANES;
+        wire shift_clock = CLOCK < LANES ? lclk[CLOCK] : cclk;
         bit pattern [];
         bit faulty = 1'b0;
         int mismatches = 0;
@@ -153,7 +154,7 @@ module scan_tb;
                 faulty = 1'b1;
             end else begin
                 $display("chain %2d: %4d flops on %s, %0d pattern bits out in order%s", chain, length,
-                    chain < LANES ? $sformatf("lclk%0d", chain) : "cclk", PATTERN_BITS,
+                    CLOCK < LANES ? $sformatf("lclk%0d", CLOCK) : "cclk", PATTERN_BITS,
                     inverted[chain] ? ", inverted" : "");
             end
             failures += faulty;
