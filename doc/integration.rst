@@ -563,15 +563,148 @@ Scan chains
      - north
      - output of chain k on bit k
 
-Chains 0 to 3 are clocked by ``lclk0`` to ``lclk3`` and chains 4 to 15 by
-``cclk``, each of about 800 flops (estimate from the plan). Only ``func`` and
-``shift`` are timed. The two copies bring 32 chains to the top.
+The block holds 14,276 scan flops in 16 chains. Every chain is clocked by one
+clock only, and it contains no lockup latch, so each chain must be shifted on
+its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Data at ``scan_out``
+   * - 0 and 1
+     - ``lclk0``
+     - 794 and 795
+     - true on chain 0, inverted on chain 1
+   * - 2 and 3
+     - ``lclk1``
+     - 794 and 795
+     - true on chain 2, inverted on chain 3
+   * - 4 and 5
+     - ``lclk2``
+     - 794 and 795
+     - true on chain 4, inverted on chain 5
+   * - 6 and 7
+     - ``lclk3``
+     - 795 and 794
+     - inverted on chain 6, true on chain 7
+   * - 8 to 15
+     - ``cclk``
+     - 990 each
+     - true
+
+The lengths are those of the routed block. Each scan flop passes its scan data
+on inverted, so a chain with an odd number of flops gives its data inverted at
+``scan_out``. A full load takes 990 shifts, 9.9 us at 100 MHz.
+
+In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and all five clocks
+run at 10 ns (100 MHz), so the top must drive the four lane clock pins as well
+as ``cclk`` from its test clock. The shift SDC times the five clocks as
+unrelated. Each ``scan_in`` and ``scan_out`` bit is timed against the clock of
+its own chain, with at most 3 ns of the 10 ns period and at least 0 ns outside
+the block in each direction. In the ``func`` mode both scan
+controls are 0, and the top ties them low or drives them from its test
+controller. Only ``func`` and ``shift`` are timed.
+
+The order of the flops inside a chain follows the layout and changes with
+every layout. The chains are cut into compact regions of the floorplan and
+ordered by leaf of the clock tree, so that few shift paths cross between
+leaves. The top must therefore take the order of each chain from the delivered
+netlist, from ``scan_in[k]`` through the ``SI`` pins to ``scan_out[k]``, and
+never from an earlier release.
+
+The two copies bring 32 chains to the top. The mirrored copy has its scan
+ports on its south edge.
 
 Scan enable
 -----------
 
-In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and all five clocks
-run at 10 ns (100 MHz), so the top must be able to drive the lane clock pins
-as well as ``cclk`` from its test clock. In the ``func`` mode both scan
-controls are 0, and the top ties them low or drives them from its test
-controller.
+``scan_en`` drives the SE pin of every scan flop (14,276) and of every clock
+gate (36) through one buffered net. Both modes hold it by case analysis, so the
+sign-off timing checks no path from it. Its arrival is measured on its own by
+``make scan-enable``, with ``scan_en`` released and ``scan_mode`` held as each
+mode holds it, at SS with 5% OCV and the extracted parasitics. Times count from
+the clock edge at the clock port and from the change of ``scan_en`` at its
+port, with no driving cell on either, as in the hand-off views. The figures
+below come from run r04_signoff (commit d0fb1c0) in shift mode. The functional
+constraints give the same arrivals and a window 2 ps shorter, because of the
+smaller setup uncertainty of ``cclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Scan flops
+     - Clock gates
+     - ``scan_en`` latest (ps)
+     - ``scan_en`` earliest (ps)
+     - Clock insertion (ps)
+     - Settled before the edge (ps)
+     - Held after the edge (ps)
+   * - ``cclk``
+     - 7,920
+     - 36
+     - 1361
+     - 65
+     - 90 to 233
+     - 1364
+     - 170
+   * - ``lclk0``
+     - 1,589
+     - 0
+     - 691
+     - 313
+     - 83 to 106
+     - 715
+     - -193
+   * - ``lclk1``
+     - 1,589
+     - 0
+     - 687
+     - 252
+     - 82 to 108
+     - 708
+     - -131
+   * - ``lclk2``
+     - 1,589
+     - 0
+     - 684
+     - 158
+     - 88 to 116
+     - 705
+     - -33
+   * - ``lclk3``
+     - 1,589
+     - 0
+     - 667
+     - 176
+     - 96 to 121
+     - 668
+     - -43
+
+The time settled before the edge is, at each flop or gate, the latest enable
+arrival less the earliest clock arrival, plus the setup time of the SE pin and
+the setup uncertainty. The time held after the edge is the latest clock arrival
+plus the hold time and the hold uncertainty, less the earliest enable arrival.
+A negative value means that the enable may change that long before the edge.
+
+The top must therefore change ``scan_en`` at the block's port at least 1.4 ns
+before the first capture edge and no earlier than 0.17 ns after the last shift
+edge, measured from those edges at the clock ports. The same window applies on
+the way back: the enable must stay low until 0.17 ns after the last capture
+edge and be high 1.4 ns before the first shift edge. The lane clocks alone need
+0.72 ns before the edge and nothing after it. Any skew of the top between
+``scan_en`` and the clock ports adds to both figures. The 10 ns shift cycle
+holds this window easily. The capture edge must come at least 1.53 ns after
+the last shift edge, which is two ``cclk`` cycles at the functional period
+(881.5 ps), so a capture one cycle after the last shift is not timed.
+
+The longest arrival is at the SE pin of
+``u_interleaver0.g_path[1].u_current_gate.u_icg``. The enable reaches the
+interleaver clock gates last, through a string of 18 buffers and inverters, while a
+clock gate takes its clock ahead of the leaf buffers. The hold figure comes
+from the flops of ``u_interleaver1.g_path[0]``, which sit early on the enable
+net and late on the ``cclk`` tree. At FF the same measurement gives 673 ps
+before and 102 ps after the edge, inside the SS window.
