@@ -25,7 +25,8 @@ endef
 # place and route, under the flow's OpenROAD variables
 ROUTER_EXE := $(shell command -v laypnr)
 ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -threads $(TOOL_THREADS) -exit
-FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE)
+# the ECO's hold repair keeps nothing in hand at ends that already meet hold
+FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE) ECO_HOLD_OPTIONS=-hold_missed_only
 
 # simulator: four states, or a verilated build
 SIMULATE := poppy sim
