@@ -357,12 +357,30 @@ handoff: $(VIEW_FILES) $(GRAY_TABLE)
 	} > $(HANDOFF_DIR)/manifest.txt
 	cat $(HANDOFF_DIR)/manifest.txt
 
-# the whole sign-off: layout to GDS with the ECO stage, the views, the sign-off command and the own checks
+# inserted buffers of the routed database by cause
+CENSUS_DIR ?= $(BUILD)/census
+CENSUS_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+CENSUS_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+CENSUS_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+.PHONY: buffer-census
+
+buffer-census:
+	mkdir -p $(CENSUS_DIR)
+	CENSUS_DB=$(CENSUS_DB) CENSUS_PLACED_DEF=$(CENSUS_PLACED_DEF) CENSUS_SDC=$(SYNTH_SDC) CENSUS_SPEF=$(CENSUS_SPEF) \
+		CENSUS_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" CENSUS_TABLE=$(CENSUS_DIR)/census.txt \
+		$(ROUTER_RUN) scripts/buffer_census.tcl > $(CENSUS_DIR)/census.log 2>&1 \
+		|| { tail -n 5 $(CENSUS_DIR)/census.log; exit 1; }
+	cat $(CENSUS_DIR)/census.txt
+
+# the whole sign-off: layout to GDS with the ECO stage, the views, the sign-off command, the own checks,
+# then the scan-enable and buffer reports and the hand-off folder
 .PHONY: signoff own-checks
 
 signoff: eco views
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(BUILD)/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) own-checks
+	$(MAKE) scan-enable buffer-census handoff
 
 own-checks:
 	$(MAKE) reset-sim

@@ -1,3 +1,6 @@
+# scan chains in leaf order, ahead of hold repair
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -43,6 +46,7 @@ proc driver_of {net} {
 # macro clock pins beside the leaf of their own tree that passes nearest, each behind a buffer
 # of that leaf's kind on the leaf's own input: a macro clock pin loads as much as a whole
 # leaf of registers, so it would slow the leaf it joined
+set macro_buffers {}
 foreach pin $::macro_clock_pins {
     lassign $pin iterm clock
     set port [get_full_name [get_property [get_clocks $clock] sources]]
@@ -71,11 +75,12 @@ foreach pin $::macro_clock_pins {
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $pin_name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend macro_buffers [list [[driver_of [$iterm getNet]] getInst] $pin_name $clock]
     utl::report [format "clock: %s beside %s, %.1f um from its nearest cell" $pin_name [$best getName] \
         [expr {double($best_distance) / $dbu}]]
 }
 
-# top of the core tree: trunk from the east pin, then the spine
+# first levels of the core tree, as the tree builder made them
 set trunk [[$block findBTerm cclk] getNet]
 for {set level 0} {$level < 3} {incr level} {
     set next {}
@@ -98,6 +103,54 @@ for {set level 0} {$level < 3} {incr level} {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# macros clocked early
+# a macro input holds for 50 ps, so each macro buffer moves up its tree, one level at a time, as far
+# as the skew target allows; skew counts from the macro's early arrival to the latest register's late
+# one at the slow corner, and 35 of its 80 ps are left for the routed clock wires, which estimates miss
+# both corners are loaded, so the slow early arrival is taken as the late one under the 5% derates
+set skew_budget 45
+set early_share [expr {0.95 / 1.05}]
+set latest {}
+foreach clock [all_clocks] {
+    set worst 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+            set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    dict set latest [get_name $clock] $worst
+}
+foreach item $macro_buffers {
+    lassign $item buffer pin_name clock
+    set input [$buffer findITerm A]
+    set earliest [expr {[dict get $latest $clock] - $skew_budget}]
+    while {1} {
+        set net [$input getNet]
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        $input disconnect
+        $input connect [[[$driver getInst] findITerm A] getNet]
+        estimate_parasitics -placement
+        if {$early_share * [get_property [get_pins $pin_name] arrival_max_rise] < $earliest} {
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            break
+        }
+    }
+    utl::report [format "clock: %s on %s, early %.1f ps at slow, latest register %.1f ps" $pin_name \
+        [[$input getNet] getName] [expr {$early_share * [get_property [get_pins $pin_name] arrival_max_rise]}] \
+        [dict get $latest $clock]]
+}
+
+# case analysis holds scan_en constant, which hides the slew of its tree from repair, while
+# sign-off checks that slew in both modes, so the tree is repaired with the enable free
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # setup and hold repair on the tree
 repair_timing_helper

@@ -29,7 +29,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # the platform sets this list after this file is read, so it is overridden here
 # DFFHQx4 has no scan twin, so plain flops stay DFFHQN for the scan swap
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+# the weak cells are barred by family, which leaves the delay cells HB1xp67 to HB4xp67 to hold
+# repair; without them it strings plain buffers
+WEAK_CELLS = A2O1A1 AOI HA INV MAJI NAND NOR O2A1O1I OAI XNOR XOR
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach family,$(WEAK_CELLS),$(family)*xp*_ASAP7*) \
+	SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
@@ -51,6 +55,9 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export GPL_TIMING_DRIVEN = 1
+# the placer's own repair passes buffer nets at an overflow of 0.3 and 0.18, where cells still
+# stand far from their places; placement repair and the repair behind the tree do that work on legal places
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
@@ -62,8 +69,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export CTS_ARGS = -max_skew 40 -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING = 1
-# the chains are put in leaf order before the repair in clock_finish.tcl, which scan_order.tcl runs last
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/scan_order.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
 

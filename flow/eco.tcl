@@ -37,10 +37,44 @@ foreach inst [$block getInsts] {
 
 # repair inside one incremental routing session
 global_route -start_incremental
-# only what misses, so that a met design comes through unchanged; a hold margin of exactly 0
-# would still pad ends that meet hold narrowly
+proc hold_misses {} {
+    find_timing_paths -corner fast -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1
+}
+utl::report "eco: [llength [hold_misses]] hold ends below 0 ps at fast"
+# case analysis holds scan_en constant, which hides the slew of its tree from repair_design, while
+# sign-off checks that slew in both modes; the tree is repaired with the enable free
+unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup_margin 0 -hold_margin -0.01
+set_case_analysis 0 [get_ports scan_en]
+
+# hold to 0 ps at every end that misses, and nowhere else
+# a plain repair at a margin of 0 also resizes and pads ends that meet hold narrowly, so the
+# tool settings may add the router's own option that keeps it off those ends, and the few ends
+# that the repair leaves short get a delay cell at their own pin, one more each round
+set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
+repair_timing -setup_margin 0 -hold_margin 0 {*}$hold_options
+set delay_cells 0
+for {set round 0} {$round < 5} {incr round} {
+    set misses [hold_misses]
+    if {![llength $misses]} {
+        break
+    }
+    foreach path $misses {
+        set pin [get_property $path endpoint]
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+            continue
+        }
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+            -buffer_name eco_hold_${round}_$delay_cells -net_name eco_hold_net_${round}_$delay_cells
+        incr delay_cells
+    }
+}
+utl::report "eco: $delay_cells delay cells at ends that the repair left short"
+if {[llength [hold_misses]]} {
+    utl::warn FLW 971 "eco: [llength [hold_misses]] hold ends still below 0 ps"
+}
+utl::report [format "eco: after repair, setup %.1f ps at slow, hold %.1f ps at fast" \
+    [worst_slack slow max] [worst_slack fast min]]
 
 # only the new and resized cells are legalised
 foreach inst [$block getInsts] {

@@ -177,5 +177,3 @@ while {$found} {
 }
 
 utl::report "scan order: $reordered flops moved, leaf changes along the chains from $leaf_changes_before to $leaf_changes_after, $removed idle buffers removed"
-
-source $::env(FLOW_SCRIPTS)/clock_finish.tcl
