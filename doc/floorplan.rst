@@ -283,36 +283,108 @@ to the first cell, were routed as below (routed DEF, run record
 Power grid
 ----------
 
+The grid runs from the M9 straps, which are the block's supply pins ``VDD``
+and ``VSS``, down to the M1 and M2 rails of the cell rows. Straps come in
+pairs of one ``VSS`` and one ``VDD`` strap. Offsets are those of the first
+strap's centre from the core's lower left corner, or from the west edge of a
+register file for its own straps.
+
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Direction
-     - Use
+     - Width, gap (um)
+     - Pitch of a pair, offset (um)
+     - Region
    * - M1, M2
      - horizontal
-     - rails along the cell rows
+     - 0.018
+     - 0.54, on the row edges
+     - cell rows
    * - M5
      - vertical
-     - straps over the core, and straps over every macro to its M4 supply bars
+     - 0.12, 0.072
+     - 5.4, 0.3
+     - core and banks, not over the register files
+   * - M5
+     - vertical
+     - 0.12, 0.072
+     - 1.35, 0.5 (six pairs)
+     - over each register file
    * - M6
      - horizontal
-     - straps
+     - 0.288, 0.096
+     - 5.4, 0.513
+     - core
+   * - M7
+     - vertical
+     - 0.544, 0.544
+     - 10.8, 4.0
+     - core
+   * - M7
+     - vertical
+     - 0.544, 0.544
+     - one pair, 3.4
+     - over each register file
    * - M8
      - horizontal
-     - mesh
+     - 1.6, 1.6
+     - 10.8, 4.0
+     - core
    * - M9
      - vertical
-     - mesh, whose straps are the block's supply pins ``VDD`` and ``VSS``
+     - 1.6, 1.6
+     - 10.8, 4.0
+     - core, 12 pairs, the supply pins
+
+Vias join M1 to M2, M2 to M5 and each layer to the next from M4 up. The via
+arrays from M6 to M7 have a cut pitch of 0.078 um and those from M8 to M9 one
+of 0.114 um, because the default arrays break the cut spacing rules. The
+macros' supply pins are horizontal M4 bars, joined by every M5 strap that
+crosses them. The core's M5 straps run over the banks. Over a register file
+they give way to its own straps, and the core's M7 ``VSS`` strap that passes
+0.07 um east of it is cut there.
 
 The static drop is at most 3% per rail, fed over the M9 supply pins. At the
-nominal 0.7 V at which the drop is computed this is 21 mV. The macros count
-2.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeregfile_64x64``, which is
-10 mW for the banks and 9.6 mW for the register files, or 28 mA at 0.7 V. Each
-bank draws 3.6 mA and each register file 1.7 mA through the M5 straps over it.
-The cell power comes from the workload on the final netlist. The 3% is this
-level's share of the drop. The chip's grid from its supply to the M9 pins adds
-to it and belongs to the top's share.
+nominal 0.7 V at which the drop is computed this is 21 mV. Each macro draws its
+Liberty power at the workload plus the specification's figure of 2.5 mW per
+``fakeram7_64x256`` and 1.2 mW per ``fakeregfile_64x64``. That is 7.3 mW
+(10.4 mA) for a register file and 5.7 mW (8.2 mA) for a bank, 81 mW of the
+block's 130 mW. The cell power comes from the workload on the final netlist.
+
+A register file takes its 10.4 mA within its 8.36 um column. With only the
+core's straps, one M5 strap crossed it, and the two-cut vias from M6 down to
+that strap and the M6 straps that feed it gave a drop of 19.6 mV (2.80%), where
+the rest of the block stayed below 7.2 mV. Its own straps spread that current
+over six M5 pairs and an M7 pair.
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Place
+   * - ``VDD``
+     - 6.4 mV, 0.92%
+     - register file ``u_buffer3.u_sram_lo``, y = 219 um
+   * - ``VSS``
+     - 8.1 mV, 1.16%
+     - register file ``u_buffer2.u_sram_lo``, y = 152 um
+
+The figures come from sign-off's drop check at the typical corner and the
+workload's activity, on the block routed with this grid (run record
+``r05_grid``). They rest on the macros' typical-only views and are estimates.
+The flow's own check at the end of the final report uses the slow corner at
+0.63 V and default activity, with the same macro power. On that layout it read
+17.7 mV (2.80%) on ``VDD`` and 11.2 mV (1.78%) on ``VSS``. Its ``VSS`` peak
+is at the register files. Its ``VDD`` peak lies in the encoder logic just west
+of the south banks (x = 80 um, y = 93 um), where the row rails end 5.3 um past
+their last ``VDD`` strap. The cells of that 13 x 22 um area draw 2.8 mW at
+default activity against 0.93 mW at the workload. Sign-off reads at most 5.4 mV along that edge.
+
+The 3% is this level's share of the drop. The chip's grid from its supply to
+the M9 pins adds to it and belongs to the top's share.
 
 Clocks
 ------

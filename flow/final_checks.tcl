@@ -28,12 +28,13 @@ foreach clock [all_clocks] {
 report_tns -digits 1
 report_tns -digits 1 >> $report
 
-# static drop with the macros' own power, fed along the M9 straps that are the supply pins
-set macro_power [dict create fakeram7_64x256 2.5e-3 fakeregfile_64x64 1.2e-3]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $macro_power $master]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master] -corner slow
+# static drop fed along the M9 straps that are the supply pins
+# a macro draws its own Liberty power plus the specification's figure, the sum that sign-off counts
+set slow [sta::find_corner slow]
+foreach {master figure} {fakeram7_64x256 2.5e-3 fakeregfile_64x64 1.2e-3} {
+    foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+        set own [lindex [sta::instance_power $cell $slow] 3]
+        set_pdnsim_inst_power -inst [get_full_name $cell] -power [expr {$own + $figure}] -corner slow
     }
 }
 set tech [[ord::get_db] getTech]
@@ -47,8 +48,9 @@ foreach {net_name voltage} [concat $::env(PWR_NETS_VOLTAGES) $::env(GND_NETS_VOL
                 continue
             }
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            for {set y [$box yMin]} {$y <= [$box yMax]} {incr y [expr {10 * $dbu}]} {
-                puts $stream [format "%.3f, %.3f, 1.6, %s" $x [expr {double($y) / $dbu}] $voltage]
+            set width [expr {[$box xMax] - [$box xMin]}]
+            for {set y [expr {[$box yMin] + $width / 2}]} {$y <= [$box yMax]} {incr y $width} {
+                puts $stream [format "%.3f, %.3f, %.3f, %s" $x [expr {double($y) / $dbu}] [expr {double($width) / $dbu}] $voltage]
             }
         }
     }
