@@ -38,10 +38,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach family,$(WEAK_CELLS),$(f
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 53
-# the outline is frozen, so the width is given; the growth (routed cell area over synthesised cell
-# area with scan flops) only predicts the routed utilisation in the floorplan report and check
-export FLOORPLAN_DIE_WIDTH = 133.866
-export FLOORPLAN_CELL_GROWTH = 1.13
+# routed cell and tap area over synthesised cell area with scan flops, measured on the routed block
+export FLOORPLAN_CELL_GROWTH = 1.09
+# the outline frozen at RTL freeze, which the block must fit
+export FLOORPLAN_DIE_AREA_MAX = 35900
 export FLOORPLAN_ASPECT_RATIO = 2
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl

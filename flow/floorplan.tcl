@@ -30,16 +30,28 @@ foreach inst [$block getInsts] {
     }
 }
 
-# frozen outline, exactly aspect times as tall as wide, with the core inside an even margin
-# the width was sized at RTL freeze for the target utilisation of the routed block
+# outline at the target utilisation and aspect ratio
+# the die is exactly aspect times as tall as wide, and the core lies inside an even margin
+set utilisation [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set aspect $::env(FLOORPLAN_ASPECT_RATIO)
 set margin [expr {4 * $row_height}]
-set growth $::env(FLOORPLAN_CELL_GROWTH)
 
-set core_width [expr {round(($::env(FLOORPLAN_DIE_WIDTH) - 2 * $margin) / $site_width) * $site_width}]
+# the utilisation target holds for the routed block, so the cells are counted with the growth that trees and repair bring
+set growth $::env(FLOORPLAN_CELL_GROWTH)
+set core_target [expr {($cell_area * $growth + $macro_area) / $utilisation}]
+set linear [expr {2 * $margin * (1 + $aspect)}]
+set constant [expr {4 * $margin * $margin - $core_target}]
+set die_estimate [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
+
+set core_width [expr {round(($die_estimate - 2 * $margin) / $site_width) * $site_width}]
 set die_width [expr {round(($core_width + 2 * $margin) * 1000) / 1000.0}]
 set die_height [expr {round($aspect * $die_width * 1000) / 1000.0}]
 set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+
+if {$die_width * $die_height > $::env(FLOORPLAN_DIE_AREA_MAX)} {
+    utl::error FLW 931 [format "floorplan: die of %.1f um2 exceeds the frozen outline's %s um2" \
+        [expr {$die_width * $die_height}] $::env(FLOORPLAN_DIE_AREA_MAX)]
+}
 
 set core_lx $margin
 set core_ly $margin
