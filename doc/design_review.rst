@@ -139,9 +139,9 @@ A test below is a run of the top-level testbench (``test=NAME``).
      - The placed-cell range for ``ACCUMULATION_ROWS`` 1 to 4 was overstated.
      - minor
      - A row costs about 2,400 synthesised cells (57,917 at two rows against
-       55,525 at one). The block is built at one row and places 67,476 cells
+       55,525 at one). The block is built at one row and places 62,896 cells
        besides taps and fill.
-     - run records ``r01_first_synthesis`` and ``r04_signoff``
+     - run records ``r01_first_synthesis`` and ``r05_closure``
    * - 16
      - A reset of the earliest lane at 43 ns of skew let alignment start
        between the markers of the early and late lanes. The lanes re-slipped
@@ -182,20 +182,25 @@ A test below is a run of the top-level testbench (``test=NAME``).
        clock trees, timing repair and hold buffers then grew the cells by 13%,
        so the routed block read 57%.
      - minor
-     - The floorplan counted the cells with the measured growth of 1.13,
-       which made the core 7% larger, and that outline of 133.866 x 267.732 um
-       is now frozen. The routed block reads 53.2%.
-     - targets report, run record ``r04_signoff``
+     - The floorplan counts the cells with the measured growth. At 1.13 it
+       gave the outline of 133.866 x 267.732 um that was frozen at RTL freeze.
+       With fewer repair and hold buffers the growth fell to 1.09, and the
+       core is sized with that figure. The floorplan stops if the die would
+       exceed the frozen outline's 35,900 um2. The die is 132.516 x 265.032
+       um, and the routed block reads 53.0%.
+     - targets report, run records ``r04_signoff`` and ``r05_closure``
    * - 21
      - The plan allowed about 8,000 cells for clock trees, repair and hold
        buffers on top of 42,000 cells of logic. Synthesis gave 55,513 cells,
        22,149 of them in the lane front ends against 13,600. The flow added
-       12,933 cells and removed 970: 5,630 hold buffers, 4,384 repair and slew
-       buffers and remapped cells (932 of them in the ``scan_en`` tree), 1,686
-       port buffers, 612 clock buffers and 621 tie and scan output cells.
+       12,933 cells, 5,630 of them hold buffers and 2,300 buffers from the
+       placer's repair passes, and removed 970 (run record ``r04_signoff``).
      - minor
-     - No change to the function. The block places 67,476 cells besides taps
-       and fill against the plan's 50,000, and the interleaver runs at one
-       accumulation row, the end of its range nearest the plan.
+     - No change to the function. The placer no longer repairs nets, hold
+       repair uses delay cells and leaves ends that meet hold alone, and the
+       macros are clocked earlier. The flow now adds 7,657 cells, and the
+       block places 62,896 cells besides taps and fill against the plan's
+       50,000. The interleaver runs at one accumulation row, the end of its
+       range nearest the plan.
      - Accentor-ILV specification, Size budget, from the netlists of run
-       record ``r04_signoff``
+       records ``r04_signoff`` and ``r05_closure``

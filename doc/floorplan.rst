@@ -7,19 +7,18 @@ lanes enter on the west edge, each in its own quarter-height band, and the two
 line lanes leave on the east edge, line lane 0 in the south half and line lane 1
 in the north half. The 416-bit receive-path feedthrough crosses in the other
 direction through two register stages. The measured figures below come from
-the routed block of run record ``r04_signoff`` (commit d0fb1c0) unless another
-run is named.
+the routed block of run record ``r05_closure`` unless another run is named.
 
 Outline
 -------
 
-The outline is frozen at 133.866 x 267.732 um. The floorplan script derived it
-from the synthesised netlist at commit d0fb1c0, and it now takes that width as
-given (``FLOORPLAN_DIE_WIDTH``), so changes to repair or scan cannot move the
-outline. The utilisation target holds for the routed block, so the cell area
-was counted with the growth that the clock trees, timing repair and hold
-buffers bring. The clock and route runs measured that growth at 1.13 (run
-record ``r03_clock_route``).
+The floorplan script sizes the core from the synthesised netlist for 53%
+utilisation of the routed block, so the cell area is counted with the growth
+that the clock trees, timing repair and hold buffers bring. That growth, the
+routed cell and tap area over the synthesised cell area, is 1.09. The block
+must also fit within the outline frozen at RTL freeze, 133.866 x 267.732 um
+(35,900 um2, a goal of the locked limits), and the script stops if the die
+would be larger.
 
 .. list-table::
    :header-rows: 1
@@ -37,24 +36,32 @@ record ``r03_clock_route``).
      - 6,224.4 um2
      - macro LEF
    * - Core area at 53%
-     - (9,239 x 1.13 + 8,097) / 0.53 = 34,975 um2
+     - (9,239 x 1.09 + 8,097) / 0.53 = 34,278 um2
      - floorplan script
    * - Core
-     - 131.706 x 265.410 um
+     - 130.356 x 262.710 um (34,246 um2)
      - rows of the site grid inside a 1.08 um margin
    * - Die
-     - 133.866 x 267.732 um, exactly 2:1
-     - floorplan script, frozen
+     - 132.516 x 265.032 um (35,121 um2), exactly 2:1
+     - floorplan script, at most 35,900 um2
    * - Cell area of the routed block
-     - 10,294 um2, 1.11 times the area at synthesis
-     - sign-off, run record ``r04_signoff``
+     - 9,867 um2 and 187 um2 of taps, 1.09 times the area at synthesis
+     - sign-off, run record ``r05_closure``
    * - Utilisation of the routed block
-     - 53.2% (cells, taps and macros over the core)
-     - targets report, run record ``r04_signoff``
+     - 53.0% (cells, taps and macros over the core)
+     - targets report, run record ``r05_closure``
+
+The clock and route runs first measured a growth of 1.13 (run record
+``r03_clock_route``), and the outline sized with it, 133.866 x 267.732 um,
+was frozen at RTL freeze (run record ``r04_signoff``). The flow now inserts
+fewer repair and hold buffers (Inserted buffers), and the first layout built
+that way in the frozen outline read 51.9%, outside the target. The core is
+therefore sized with the growth of 1.09 measured on that layout, and the die
+takes 98% of the frozen outline's area.
 
 The plan estimated 8,000 um2 of cells and an outline of 123 x 247 um. The
 front ends came out larger than planned (run record ``r01_first_synthesis``),
-which widened the outline by about 9%. The columns below keep the plan's
+which widened the outline by about 8%. The columns below keep the plan's
 widths at the west edge and the bank column's position from the east edge.
 
 Columns
@@ -83,35 +90,35 @@ so a column holds whatever placement put there.
      - in each band, two ``fakeregfile_64x64`` stacked and mirrored (``FN``)
        so that every pin faces east
    * - Read and crossbar
-     - 26.34 to 84.51
-     - 58.17
+     - 26.34 to 83.16
+     - 56.82
      - the rest of the front ends, the buffers' read side, pointers and
        synchronisers, the crossbar, mappers, interleaver logic, the
        configuration registers and both feedthrough stages
    * - Banks
-     - 84.51 to 117.76
+     - 83.16 to 116.41
      - 33.25
      - four ``fakeram7_64x256`` in one column with their pins facing west, the
        two banks of each line lane in its half, and in the gap at mid-height
        the encoders' codeword registers and the configuration port registers
    * - East channel
-     - 117.76 to 132.79
+     - 116.41 to 131.44
      - 15.03
      - the gearboxes with their line-word output registers, and port buffers
 
-A band is 265.41 / 4 = 66.35 um tall. Its two register files take 2 x 28 = 56
-um, which leaves 10.88 um between the macros of adjacent bands. The four banks
-take 4 x 46.8 = 187.2 um of the height, and with the banks at the north and
-south core edges the gap at mid-height runs from y = 96.48 to 170.64 um,
-74.16 um.
+A band is 262.71 / 4 = 65.68 um tall. Its two register files take 2 x 28 = 56
+um. Each macro is moved to the nearest row whose tracks meet its pins, so 8.72
+to 10.88 um are left between the macros of adjacent bands. The four banks take
+4 x 46.8 = 187.2 um of the height, and with the banks at the north and south
+core edges the gap at mid-height runs from y = 96.48 to 168.48 um, 72 um.
 
 Channels beside macros are at least 14 um wide, because shorter rows get no
-tap cells. The lane strip (16.9 um), the read column (58.17 um) and the east
+tap cells. The lane strip (16.9 um), the read column (56.82 um) and the east
 channel (15.03 um) meet this. Rows in the gaps between bands run on from the
 lane strip into the read column, so they are not short rows.
 
 The placed cells by column, counted by their position in the routed DEF with
-taps and fill left out (run record ``r04_signoff``):
+taps and fill left out (run record ``r05_closure``):
 
 .. list-table::
    :header-rows: 1
@@ -122,42 +129,42 @@ taps and fill left out (run record ``r04_signoff``):
      - Row area (um2)
      - Density
    * - Lane strip
-     - 10,233
-     - 1,642
-     - 4,485
-     - 37%
+     - 9,087
+     - 1,504
+     - 4,440
+     - 34%
    * - Buffer macros, between the macros
-     - 654
-     - 101
-     - 346
-     - 29%
+     - 399
+     - 56
+     - 324
+     - 17%
    * - Read and crossbar
-     - 43,382
-     - 6,525
-     - 15,439
-     - 42%
+     - 41,002
+     - 6,399
+     - 14,927
+     - 43%
    * - Bank gap
-     - 4,412
-     - 787
-     - 2,466
-     - 32%
+     - 3,907
+     - 693
+     - 2,394
+     - 29%
    * - East channel
-     - 8,795
-     - 1,239
-     - 3,989
+     - 8,501
+     - 1,215
+     - 3,947
      - 31%
    * - Whole block
-     - 67,476
-     - 10,294
+     - 62,896
+     - 9,867
      - 
      - 
 
 The plan put the front ends in the lane strip at 60% density. Placement moved
-more than half of them into the read column instead (2,580 of the 6,112
-front-end registers lie in the lane strip and 3,375 in the read column), which
-leaves the lane strip at 37%. The read column holds two thirds of the cells.
+more than half of them into the read column instead (2,466 of the 6,112
+front-end registers lie in the lane strip and 3,573 in the read column), which
+leaves the lane strip at 34%. The read column holds two thirds of the cells.
 
-.. list-table:: Registers of the main stages (run record ``r04_signoff``)
+.. list-table:: Registers of the main stages (run record ``r05_closure``)
    :header-rows: 1
 
    * - Registers
@@ -166,46 +173,46 @@ leaves the lane strip at 37%. The read column holds two thirds of the cells.
      - Median x (um)
    * - Host input (``u_front_end*.host_word``)
      - 400
-     - 1.2 to 36.3
+     - 1.2 to 38.6
      - 2.0
    * - Buffer read (``u_buffer*.read_register``)
      - 496
-     - 28.5 to 60.2
-     - 53.3
+     - 28.5 to 58.3
+     - 53.9
    * - Crossbar (``u_crossbar.xbar_data``)
      - 400
-     - 59.4 to 86.7
-     - 75.0
+     - 57.6 to 85.1
+     - 73.9
    * - Message (``u_mapper*.msg0``, ``msg1``)
      - 480
-     - 65.7 to 94.6
-     - 81.9
+     - 62.6 to 93.9
+     - 79.9
    * - Interleaver output (``u_interleaver*.out0``, ``out1``)
      - 480
-     - 67.6 to 120.3
-     - 91.8
+     - 66.4 to 119.0
+     - 87.9
    * - Codeword (``u_encoder*.codeword``)
      - 512
-     - 75.2 to 121.4
-     - 109.8
+     - 73.3 to 124.4
+     - 108.2
    * - Line-word output (``u_gearbox*.line_data``)
      - 400
-     - 120.6 to 131.3
-     - 130.1
+     - 118.5 to 130.0
+     - 128.2
    * - Feedthrough stage 1 (``u_feedthrough.east_stage``)
      - 416
-     - 36.8 to 130.8
-     - 65.2
+     - 42.7 to 122.7
+     - 64.7
    * - Feedthrough stage 2 (``u_feedthrough.west_stage``)
      - 416
-     - 28.9 to 105.2
-     - 51.8
+     - 14.5 to 92.4
+     - 48.6
 
 The feedthrough stages are not at the edges, as the plan had them. Placement
 pulled both into the read column, so the long wires of the feedthrough run
 from the pins to the stages, and the two stages lie close together. The
 feedthrough port budgets pass sign-off in both modes (run record
-``r04_signoff``).
+``r05_closure``).
 
 Pins
 ----
@@ -228,24 +235,24 @@ neighbouring pins.
        height
      - 824
      - M4
-     - 6.8
+     - 6.7
    * - East
      - ``line_data0`` in the south half, ``line_data1`` in the north half,
        ``ft_in`` over the full height, ``cfg_*``, ``cclk``, ``core_rst_n``
        and ``line_valid`` at mid-height
      - 887
      - M4
-     - 6.3
+     - 6.2
    * - North
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 34
      - M5
-     - 82
+     - 81
 
 Bit k of ``ft_in`` lies at the height of bit k of ``ft_out``, so the 416 bits
-are 0.62 to 0.67 um apart on each edge. The 267.7 um edges hold 5,578 M4
-tracks and the north edge 2,789 M5 tracks (routed DEF, run record
-``r04_signoff``).
+are 0.62 to 0.67 um apart on each edge. The 265.0 um edges hold 5,522 M4
+tracks and the north edge 2,761 M5 tracks (routed DEF, run record
+``r05_closure``).
 
 Routing
 -------
@@ -254,7 +261,7 @@ Signals route on M2 to M7. M8 and M9 carry only the power mesh. The macros
 block M1 to M4, so wires cross them on M5 to M7. No bus has a layer or a route
 guide of its own, so the router chose every layer. The port nets, from the pin
 to the first cell, were routed as below (routed DEF, run record
-``r04_signoff``).
+``r05_closure``).
 
 .. list-table::
    :header-rows: 1
@@ -265,20 +272,20 @@ to the first cell, were routed as below (routed DEF, run record
      - Layers by length
    * - ``ft_in``
      - 416
-     - 22,657
-     - M6 69%, M4 24%, others 7%
+     - 24,593
+     - M6 68%, M4 27%, others 5%
    * - ``ft_out``
      - 416
-     - 22,037
-     - M6 67%, M4 25%, others 8%
+     - 19,595
+     - M6 68%, M4 22%, others 10%
    * - ``line_data0``, ``line_data1``
      - 400
-     - 4,500
-     - M3 44%, M5 25%, M7 13%, others 18%
+     - 4,357
+     - M3 46%, M5 27%, M7 12%, others 15%
    * - ``host_data0`` to ``host_data3``
      - 400
-     - 2,325
-     - M3 35%, M4 26%, M5 25%, M2 13%
+     - 2,938
+     - M5 33%, M3 29%, M4 25%, M2 11%, others 3%
 
 Power grid
 ----------
@@ -351,13 +358,14 @@ nominal 0.7 V at which the drop is computed this is 21 mV. Each macro draws its
 Liberty power at the workload plus the specification's figure of 2.5 mW per
 ``fakeram7_64x256`` and 1.2 mW per ``fakeregfile_64x64``. That is 7.3 mW
 (10.4 mA) for a register file and 5.7 mW (8.2 mA) for a bank, 81 mW of the
-block's 130 mW. The cell power comes from the workload on the final netlist.
+block's 129 mW (run record ``r05_closure``). The cell power comes from the
+workload on the final netlist.
 
 A register file takes its 10.4 mA within its 8.36 um column. With only the
 core's straps, one M5 strap crossed it, and the two-cut vias from M6 down to
 that strap and the M6 straps that feed it gave a drop of 19.6 mV (2.80%), where
-the rest of the block stayed below 7.2 mV. Its own straps spread that current
-over six M5 pairs and an M7 pair.
+the rest of the block stayed below 7.2 mV (run record ``r04_signoff``). Its
+own straps spread that current over six M5 pairs and an M7 pair.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -366,22 +374,21 @@ over six M5 pairs and an M7 pair.
      - Worst drop
      - Place
    * - ``VDD``
-     - 6.4 mV, 0.92%
-     - register file ``u_buffer3.u_sram_lo``, y = 219 um
+     - 6.4 mV, 0.91%
+     - register file ``u_buffer0.u_sram_hi``, y = 46 um
    * - ``VSS``
      - 8.1 mV, 1.16%
-     - register file ``u_buffer2.u_sram_lo``, y = 152 um
+     - register file ``u_buffer3.u_sram_lo``, y = 217 um
 
 The figures come from sign-off's drop check at the typical corner and the
-workload's activity, on the block routed with this grid (run record
-``r05_grid``). They rest on the macros' typical-only views and are estimates.
-The flow's own check at the end of the final report uses the slow corner at
-0.63 V and default activity, with the same macro power. On that layout it read
-17.7 mV (2.80%) on ``VDD`` and 11.2 mV (1.78%) on ``VSS``. Its ``VSS`` peak
-is at the register files. Its ``VDD`` peak lies in the encoder logic just west
-of the south banks (x = 80 um, y = 93 um), where the row rails end 5.3 um past
-their last ``VDD`` strap. The cells of that 13 x 22 um area draw 2.8 mW at
-default activity against 0.93 mW at the workload. Sign-off reads at most 5.4 mV along that edge.
+workload's activity (run record ``r05_closure``). They rest on the macros'
+typical-only views and are estimates. The flow's own check at the end of the
+final report uses the slow corner at 0.63 V and default activity, with each
+macro's power counted as sign-off counts it, and feeds the grid along the
+whole length of every M9 strap. On the same layout it read 12.8 mV (2.03%) on
+``VDD`` and 13.7 mV (2.18%) on ``VSS``. Both peaks lie in the encoder logic
+just west of the south banks (x = 80 um, y = 54 um), where the row rails end
+at the bank column. Sign-off reads at most 4.7 mV in that area.
 
 The 3% is this level's share of the drop. The chip's grid from its supply to
 the M9 pins adds to it and belongs to the top's share.
@@ -410,7 +417,8 @@ Clocks
 All five clocks are mutually asynchronous. The tree builder builds each tree
 from its clock pin under a skew bound of 40 ps, with ``BUFx4``, ``BUFx8`` and
 ``BUFx12f`` of the low threshold voltage (``CTS_ARGS`` in ``flow/config.mk``).
-No script places a clock buffer or sets the shape of a tree.
+No script places a clock buffer or sets the shape of a tree, apart from the
+macro clock buffers below.
 
 The 20 macro clock pins are taken off their clock nets before the build
 (``flow/clock_prepare.tcl``), because the builder would otherwise give the
@@ -419,13 +427,24 @@ build, ``flow/clock_finish.tcl`` finds for each macro clock pin the nearest
 leaf of its own clock and connects the pin, behind a new buffer of the leaf
 buffer's cell, to the net that drives that leaf buffer. A macro clock pin
 loads about 25 fF, as much as a whole leaf of registers, so it would slow the
-leaf it joined. The nearest cell of the chosen leaf lay 2.9 to 18.7 um from
+leaf it joined. The nearest cell of the chosen leaf lay 2.4 to 19.5 um from
 the macro pin. The write and read clock pins of a register file lie 0.1 um
 apart on its east face, so each register file hangs on a lane tree and on the
 core tree.
 
-The first levels of the ``cclk`` tree as the builder made them (clock stage
-log, run record ``r04_signoff``):
+A macro data input must hold for 50 ps after the clock. To give it that time
+with fewer hold buffers, each macro clock buffer is then moved up its tree,
+one level at a time, for as long as the macro's early arrival at SS stays
+within 45 ps of the latest register arrival of its clock. The other 35 ps of
+the 80 ps skew limit are kept for the routed clock wires, which the estimates
+miss. At the clock stage of run record ``r05_closure`` the ``cclk`` macros
+came out 22 to 41 ps ahead of the latest ``cclk`` register (231 to 251 ps
+against 272 ps), and the register-file write clocks 15 to 44 ps ahead of the
+latest register of their lane clock. Five of the eight write clocks hang on the
+root net of their lane tree.
+
+The first levels of the ``cclk`` tree as the builder made them (routed DEF,
+run record ``r05_closure``):
 
 .. list-table::
    :header-rows: 1
@@ -435,21 +454,23 @@ log, run record ``r04_signoff``):
      - Location (um)
    * - 0
      - one ``BUFx12f``
-     - (131.7, 133.7), beside the pin
+     - (130.4, 132.3), beside the pin
    * - 1
      - one ``BUFx12f``
-     - (80.9, 138.0), at the west side of the bank gap
+     - (71.8, 135.5), in the read column west of the bank gap
    * - 2
-     - four ``BUFx12f``
-     - (81.1, 53.5), (81.4, 97.5), (75.7, 156.6) and (81.4, 209.5)
+     - one ``BUFx8`` and four ``BUFx12f``
+     - (72.1, 165.0) and (69.0, 41.9), (76.0, 95.0), (72.6, 176.3), (73.7,
+       211.1)
 
-Below these the ``cclk`` tree runs 6 to 8 levels from pin to register, with
-381 buffers, 308 of them leaf buffers and 86 of them behind the 36 clock
-gates. Each ``lclk`` tree has three levels: one root buffer in its band, five
-to seven buffers below it, and 39 to 60 leaf buffers. The four lane trees have
-49, 51, 66 and 45 buffers.
+Every ``cclk`` register and all but one macro lie six cells below the pin, a
+clock gate counted as one. The tree has 295 buffers, the 12 macro clock buffers included, of which
+217 are leaf buffers and 72 lie behind the 36 clock gates. Each ``lclk`` tree
+has three levels: one root buffer in its band, six or seven buffers below it,
+and 39 to 55 leaf buffers. The four lane trees have 49, 52, 48 and 65 buffers,
+two macro clock buffers each included.
 
-.. list-table:: Clock trees (targets report, run record ``r04_signoff``)
+.. list-table:: Clock trees (targets report, run record ``r05_closure``)
    :header-rows: 1
 
    * - Clock
@@ -458,42 +479,45 @@ to seven buffers below it, and 39 to 60 leaf buffers. The four lane trees have
      - Insertion at FF (ps)
      - Skew at FF (ps)
    * - ``cclk``
-     - 273.4
-     - 63.3
-     - 157.8
-     - 40.1
+     - 265.9
+     - 61.2
+     - 152.5
+     - 36.0
    * - ``lclk0``
-     - 166.0
-     - 33.7
-     - 89.3
-     - 18.7
+     - 156.7
+     - 51.0
+     - 87.1
+     - 30.8
    * - ``lclk1``
-     - 163.0
-     - 33.3
-     - 88.7
-     - 20.4
+     - 168.5
+     - 52.8
+     - 94.0
+     - 31.8
    * - ``lclk2``
-     - 184.3
-     - 43.3
-     - 98.0
-     - 22.1
+     - 160.4
+     - 31.5
+     - 86.5
+     - 16.9
    * - ``lclk3``
-     - 171.8
-     - 32.0
-     - 91.8
-     - 17.4
+     - 196.3
+     - 39.6
+     - 105.1
+     - 23.5
 
 Insertion is the latest clock arrival at a register or macro clock pin, and
 skew is that arrival less the earliest one, both with the 5% derates and the
 extracted parasitics. The limits are 350 ps and 80 ps. The builder's own
-figure for the ``cclk`` registers was 15.6 ps of skew. The targets report
-counts the macro clock pins, the derates and the routed wires as well, which
-brings the skew to 63.3 ps at SS.
+figure for the ``cclk`` registers was 12.2 ps of skew (clock stage log). The
+targets report counts the macro clock pins, the derates and the routed wires
+as well, which brings the skew to 61.2 ps at SS. The macro clock pins are
+clocked early on purpose, which widens the skew of the lane trees. At SS it
+is 31.5 to 52.8 ps here, against 32.0 to 43.3 ps with the macros on their
+nearest leaf (run record ``r04_signoff``).
 
 Port registers are clocked close to the mean arrival of their tree, because
 the port budgets count from that arrival. Sign-off found every ``cclk`` port
-register within 10.1 ps of the mean arrival and every ``lclk`` port register
-within 4.7 ps, at SS (run record ``r04_signoff``).
+register within 10.0 ps of the mean arrival and every ``lclk`` port register
+within 5.0 ps, at SS (run record ``r05_closure``).
 
 Crossings
 ---------
@@ -536,9 +560,9 @@ relation (``constraints/func.sdc``). No script places the synchroniser stages
 or routes a pointer bus as a group. Timing-driven placement under these
 maximum delays put each pointer's source register and its first and second
 synchroniser stages close together in the read column, where the 56 source
-registers lie between x = 44.8 and 58.3 um. A first stage lies 0.9 to 10.3 um from
-its source register, and a second stage 1.2 to 7.7 um from its first stage
-(routed DEF, run record ``r04_signoff``).
+registers lie between x = 42.8 and 56.2 um. A first stage lies 0.4 to 8.4 um
+from its source register, and a second stage 0.5 to 8.0 um from its first
+stage (routed DEF, run record ``r05_closure``).
 
 The first stage is not moved next to its source register on purpose. That
 would lengthen the wire from the first to the second stage, and the delay of
@@ -546,7 +570,7 @@ that wire comes out of the time that the first stage has to settle. The
 measured delay and spread of the eight pointer buses are well inside their
 bounds:
 
-.. list-table:: Gray pointer buses (targets report, run record ``r04_signoff``)
+.. list-table:: Gray pointer buses (targets report, run record ``r05_closure``)
    :header-rows: 1
 
    * - Bus
@@ -559,59 +583,59 @@ bounds:
    * - Write pointer 0
      - ``lclk0``
      - ``cclk``
-     - 53.9
-     - 123.2
-     - 23.8
-     - 56.7
+     - 65.3
+     - 131.1
+     - 29.5
+     - 60.2
    * - Read pointer 0
      - ``cclk``
      - ``lclk0``
-     - 72.1
-     - 135.3
-     - 34.5
-     - 62.2
+     - 69.3
+     - 136.8
+     - 32.7
+     - 62.8
    * - Write pointer 1
      - ``lclk1``
      - ``cclk``
-     - 52.9
-     - 118.6
-     - 24.0
-     - 54.6
+     - 58.6
+     - 127.8
+     - 25.1
+     - 58.5
    * - Read pointer 1
      - ``cclk``
      - ``lclk1``
-     - 71.9
-     - 138.7
-     - 34.3
-     - 63.6
+     - 74.7
+     - 144.2
+     - 35.5
+     - 65.8
    * - Write pointer 2
      - ``lclk2``
      - ``cclk``
-     - 51.0
-     - 116.7
-     - 23.4
-     - 53.7
+     - 68.9
+     - 137.8
+     - 29.8
+     - 63.0
    * - Read pointer 2
      - ``cclk``
      - ``lclk2``
-     - 77.9
-     - 135.9
-     - 34.3
-     - 62.5
+     - 76.7
+     - 142.9
+     - 35.6
+     - 65.1
    * - Write pointer 3
      - ``lclk3``
      - ``cclk``
-     - 54.1
-     - 124.0
-     - 23.7
-     - 57.1
+     - 67.3
+     - 134.7
+     - 29.3
+     - 61.3
    * - Read pointer 3
      - ``cclk``
      - ``lclk3``
-     - 83.2
-     - 140.1
-     - 36.3
-     - 64.8
+     - 72.1
+     - 143.3
+     - 34.2
+     - 65.8
 
 Delay runs from the source register's clock pin to the first stage, and spread
 is the latest arrival of a bus bit at its first stage less the earliest, both
@@ -665,41 +689,103 @@ the mean clock arrival at the port registers.
 
    * - Path
      - Time available
-     - Layout (run record ``r04_signoff``)
+     - Layout (run record ``r05_closure``)
    * - ``host_data`` pin to input register
      - 941 - 28 - 375 = 538 ps
-     - input registers at x = 1.2 to 36.3 um, median 2.0 um
+     - input registers at x = 1.2 to 38.6 um, median 2.0 um
    * - Output register to ``line_data`` pin
      - 881.5 - 26 - 400 = 455.5 ps
-     - output registers in the east channel, x = 120.6 to 131.3 um
+     - output registers in the east channel, x = 118.5 to 130.0 um
    * - Configuration pins to and from their registers
      - 881.5 - 26 - 485 = 370.5 ps
-     - port registers around the bank gap, median x = 96.9 um
+     - port registers around the bank gap, median x = 101 um
    * - Feedthrough pins to and from their stages
      - 881.5 - 26 - 440 = 415.5 ps
-     - stages in the read column, up to about 105 um from their pins
+     - stages mostly in the read column, up to about 92 um from their pins
    * - Feedthrough stage 1 to stage 2
      - about 790 ps
      - the two stages close together in the read column
    * - Read register to crossbar register
      - about 790 ps for up to 200 um and a 16:1 select
-     - read registers at x = 28.5 to 60.2 um, crossbar registers at 59.4 to
-       86.7 um
+     - read registers at x = 28.5 to 58.3 um, crossbar registers at 57.6 to
+       85.1 um
    * - Macro inputs at FF
      - 50 to 55 ps of hold after derate
-     - 72 hold buffers on paths into macro inputs
+     - macro clock buffers moved up their trees, 2,126 hold buffers
+       whose worst hold path ends at a macro input
 
 The 790 ps of the internal paths is the 855.5 ps left after the setup
 uncertainty, less the launching flop's clock-to-output and the capturing
 flop's setup. The minimum input delay of 40 ps on ``host_data`` leaves 30 ps
 above the hold uncertainty. Sign-off passed every path with a worst setup
-slack of +66.4 ps at SS and a worst hold slack of +7.9 ps at FF (run record
-``r04_signoff``). Hold repair added 5,630 hold buffers over the block, and only
-72 of them lie on paths into the macros' 1,680 data, address and enable
-inputs. The macro Liberty has a typical view only, so the constraints derate
-the macros by 10%, and figures on macro paths are estimates. SLVT cells are
-0.6% of all cells (427 of 67,476, targets report, run record
-``r04_signoff``) against a limit of 28%.
+slack of +63.0 ps at SS and a worst hold slack of +6.2 ps at FF (run record
+``r05_closure``). The macro Liberty has a typical view only, so the
+constraints derate the macros by 10%, and figures on macro paths are
+estimates. SLVT cells are 0.9% of all cells (553 of 62,896, targets report,
+run record ``r05_closure``) against a limit of 28%.
+
+Inserted buffers
+----------------
+
+``make buffer-census`` (``scripts/buffer_census.tcl``) sorts every buffer
+that the flow inserted by its cause and fails on one that it cannot place. A
+hold buffer goes by the worst hold path through it at FF. Clock buffers, the
+scan output buffers and the buffers of synthesis are not counted.
+
+.. list-table:: Inserted buffers (buffer census)
+   :header-rows: 1
+
+   * - Cause
+     - Run record ``r04_signoff``
+     - Run record ``r05_closure``
+   * - Port buffers
+     - 1,686
+     - 1,706
+   * - Repair within global placement
+     - 2,300
+     - 0
+   * - Slew, capacitance and fanout repair
+     - 364
+     - 1,518
+   * - Setup repair
+     - 1,200
+     - 418
+   * - Hold, functional paths
+     - 76
+     - 20
+   * - Hold, shift paths
+     - 1,008
+     - 71
+   * - Hold, macro inputs
+     - 4,207
+     - 2,126
+   * - Hold, ports
+     - 339
+     - 505
+   * - Inserted by the flow in all
+     - 11,180
+     - 6,364
+
+Four changes to the flow brought the count down. The placer no longer
+repairs nets during global placement (``GPL_KEEP_OVERFLOW`` is 0), where
+cells still stand far from their places, and leaves that work to the repair
+after placement and after the tree. The weak cells are barred by family, not
+by size, so that the delay cells ``HB1xp67`` to ``HB4xp67`` are left to hold
+repair, which otherwise strings plain buffers. Each macro clock buffer is
+moved up its tree (Clocks), so that macros are clocked earlier against their
+50 ps input hold. The ECO repairs hold to 0 ps only at the ends that miss, and
+puts a delay cell at any end that the repair leaves short, so that ends which
+meet hold narrowly are left alone. In run record ``r05_closure`` the ECO
+found no end below 0 ps and left the layout as routed. Slew, capacitance and
+fanout repair rose to 1,518 buffers, 365 of them in the ``scan_en`` tree,
+which the flow now repairs as below. The rest is the work that the placer's
+own passes did before, with 2,664 buffers between the two classes, now done
+once on legal places with 1,153.
+
+``scan_en`` is held constant by case analysis in both modes, which hides the
+slew of its buffer tree from repair, while sign-off checks that slew in both
+modes. The flow therefore lifts the constant for a slew repair of the tree,
+once after the clock tree is built and once in the ECO.
 
 Bypass latency
 --------------
@@ -714,31 +800,31 @@ run record ``r04_signoff``).
    * - Cycle
      - Stage
      - Register at its end
-     - Median x (um), run record ``r04_signoff``
+     - Median x (um), run record ``r05_closure``
    * - 1
      - buffer macro read
      - read register
-     - 53.3
+     - 53.9
    * - 2
      - crossbar select
      - crossbar register
-     - 75.0
+     - 73.9
    * - 3
      - symbol mapper and message assembly
      - message register
-     - 81.9
+     - 79.9
    * - 4
      - interleaver path select
      - interleaver output register
-     - 91.8
+     - 87.9
    * - 5
      - extended Hamming encode
      - codeword register
-     - 109.8
+     - 108.2
    * - 6
      - gearbox insert, pad and extract
      - output register (``line_data``)
-     - 130.1
+     - 128.2
    * - 7 to 9
      - waits for the idle read in each 363 cycles, the second read of a pair
        and a codeword that straddles two line words
@@ -766,7 +852,7 @@ so this split gives the shortest longest chain.
      - Flops
    * - 0 and 1
      - ``lclk0``
-     - 794 and 795
+     - 795 and 794
    * - 2 and 3
      - ``lclk1``
      - 794 and 795
@@ -775,7 +861,7 @@ so this split gives the shortest longest chain.
      - 794 and 795
    * - 6 and 7
      - ``lclk3``
-     - 795 and 794
+     - 794 and 795
    * - 8 to 15
      - ``cclk``
      - 990 each
@@ -785,15 +871,16 @@ shifts (9.9 us at 100 MHz). Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]`` on the north edge, and the ports of the lane chains lie in the
 west half of that edge.
 
-The chains are stitched after the first global placement. Each domain is cut
-into equal regions, each cut across the longer side at the median flop, and the
-regions are numbered from the west. Inside a region the flops follow a Hilbert
-curve that starts and ends on the region's north side. Once the clock trees are
-built, and before the hold repair, every chain is ordered again by leaf of the
-tree: the flops of one leaf net follow one another, and the leaves follow the
-curve order of their centres. Two neighbours on one leaf see almost no skew,
-whereas a shift path between two leaves needed hold buffers in about one case
-in four at commit d0fb1c0.
+The chains are stitched after the first global placement
+(``flow/scan_stitch.tcl``). Each domain is cut into equal regions, each cut
+across the longer side at the median flop, and the regions are numbered from
+the west. Inside a region the flops follow a Hilbert curve that starts and
+ends on the region's north side. Once the clock trees are built, and before
+the hold repair, every chain is ordered again by leaf of the tree
+(``flow/scan_order.tcl``, run from ``flow/clock_finish.tcl``). The flops of one
+leaf net follow one another, and the leaves follow the curve order of their
+centres. Two neighbours on one leaf see almost no skew, whereas a shift path
+between two leaves often needs a hold buffer.
 
 .. list-table::
    :header-rows: 1
@@ -804,23 +891,25 @@ in four at commit d0fb1c0.
      - Leaf changes along the chains
      - Hold buffers on shift paths
      - Hold buffers in the block
-   * - one for each lane clock, 12 for ``cclk``, stripe order (commit d0fb1c0)
+   * - one for each lane clock, 12 for ``cclk``, stripe order (run record
+       ``r04_signoff``)
      - 1,589
      - 78%
      - 3,842
-     - 1,121
+     - 1,008
      - 5,630
-   * - two for each lane clock, eight for ``cclk``, leaf order
+   * - two for each lane clock, eight for ``cclk``, leaf order (run record
+       ``r05_closure``)
      - 990
      - 11%
-     - 485
-     - 75
-     - 4,220
+     - 510
+     - 71
+     - 2,722
 
-The second row is the routed block of these scripts (``make final``). A hold
-buffer counts as on a shift path where it lies between the output of one scan
-flop and the scan input of the next. The leaf order makes the flop-to-flop
-shift wiring 28,200 um long, against 27,400 um at commit d0fb1c0.
+The hold buffers are those of the buffer census (Inserted buffers, above),
+which puts a hold buffer on a shift path where its worst hold path runs from
+a register to a scan input. The leaf changes are those that the reordering
+reports at the clock stage.
 
 Reset synchroniser flops stay plain flops on no chain, as does the first stage
 of every synchroniser whose output feeds only its second stage. No chain ends

@@ -1,14 +1,16 @@
 Accentor-ILV integration notes
 ==============================
 
-``accentor_ilv`` is a hard block of 133.866 x 267.732 um that sits between the
-host SerDes to the west and the line transmitter to the east. Each copy takes
+``accentor_ilv`` is a hard block of 132.516 x 265.032 um that sits between the
+host SerDes to the west and the line transmitter to the east. It is sized for
+53% utilisation and fits within the outline of 133.866 x 267.732 um frozen at
+RTL freeze, so a top planned for that outline keeps its room. Each copy takes
 its own four host lanes and hands two 200-bit line words per core cycle to the
 line transmitter. A 416-bit receive-path bus passes through each copy from
 east to west. The ports and registers are given in the Accentor-ILV interface,
 and the floorplan in Accentor-ILV floorplan and clocking. The measured figures
-below come from the routed block of run record ``r04_signoff`` (commit
-d0fb1c0), which passed sign-off, unless another run is named.
+below come from the routed block of run record ``r05_closure`` unless another
+run is named.
 
 Hand-off views
 --------------
@@ -60,13 +62,19 @@ from the final routed database.
 The kit has no layout for the twelve macros, so the GDS holds
 ``fakeregfile_64x64`` and ``fakeram7_64x256`` as empty cells under their own
 names. Each Liberty view is written in a session that loads its corner alone,
-from the ``func`` constraints without driving cells on the clock ports, so that
-no arc counts a clock driver. The ``shift`` mode is timed at the top from the
-netlist, the SPEF and the shift SDC. ASAP7 has one set of extraction rules, so
-one SPEF serves both corners. The SDC views carry their port delays as
-numbers from the clock edge at the port, so they read without the block's own
-scripts. Their crossing exceptions name the synchroniser cells of the netlist
-view.
+from the ``func`` constraints with every driving cell dropped, because the top
+times its own drivers into the pins. The ``shift`` mode is timed at the top
+from the netlist, the SPEF and the shift SDC. ASAP7 has one set of extraction
+rules, so one SPEF serves both corners. The SDC views carry their port delays
+as numbers from the clock edge at the clock port, with the clock ports left
+undriven, so they read without the block's own scripts and no budget counts a
+clock driver. Their crossing exceptions name the synchroniser cells of the
+netlist view.
+
+``make handoff`` copies the views and the Gray pointer table (Gray pointer
+buses, below) of one routed database into ``build/handoff/``, with a manifest
+that names the database, the commit of the scripts and the checksum of every
+file.
 
 Placement of the copies
 -----------------------
@@ -88,8 +96,8 @@ Pins
 
 Every signal pin is a shape 0.024 um wide and 0.096 um long at the die edge,
 on M4 on the west and east edges and on M5 on the north edge, with a free
-track between neighbouring pins. The positions below are pin centres (LEF and
-DEF of run record ``r04_signoff``). The pin script ``flow/pins.tcl`` places
+track between neighbouring pins. The positions below are pin centres (routed
+DEF of run record ``r05_closure``). The pin script ``flow/pins.tcl`` places
 them from the port table, so a rebuilt block keeps them.
 
 .. list-table::
@@ -104,64 +112,64 @@ them from the port table, so a rebuilt block keeps them.
      - M4
      - ``ft_out[415:0]``
      - 416
-     - y = 1.404 to 266.172, bit k at the height of ``ft_in[k]``
+     - y = 1.404 to 263.484, bit k at the height of ``ft_in[k]``
    * - West
      - M4
      - ``host_data0`` to ``host_data3``
      - 400
-     - y = 1.500 to 67.212, 67.836 to 133.548, 134.220 to 199.932 and
-       200.556 to 266.268
+     - y = 1.500 to 66.540, 67.164 to 132.204, 132.828 to 197.724 and
+       198.540 to 263.580
    * - West
      - M4
      - ``lclk0`` to ``lclk3``
      - 4
-     - y = 34.044, 100.380, 166.716 and 233.100
+     - y = 33.708, 99.372, 165.036 and 230.748
    * - West
      - M4
      - ``lane_rst_n0`` to ``lane_rst_n3``
      - 4
-     - y = 34.668, 101.004, 167.388 and 233.724
+     - y = 34.332, 99.996, 165.708 and 231.372
    * - East
      - M4
      - ``ft_in[415:0]``
      - 416
-     - y = 1.404 to 266.172
+     - y = 1.404 to 263.484
    * - East
      - M4
      - ``line_data0[199:0]``
      - 200
-     - y = 1.500 to 121.500
+     - y = 1.308 to 120.204
    * - East
      - M4
      - ``cfg_in_data[31:0]``
      - 32
-     - y = 121.884 to 132.444
+     - y = 120.588 to 131.100
    * - East
      - M4
      - ``cfg_in_valid``, ``cfg_in_ready``, ``core_rst_n``, ``cclk``,
        ``line_valid``, ``cfg_out_ready``, ``cfg_out_valid``
      - 7
-     - y = 132.732, 133.116, 133.548, 133.788, 134.220, 134.460 and 134.844
+     - y = 131.388, 131.772, 132.204, 132.444, 132.828, 133.116 and 133.500
    * - East
      - M4
      - ``cfg_out_data[31:0]``
      - 32
-     - y = 135.132 to 145.692
+     - y = 133.788 to 144.252
    * - East
      - M4
      - ``line_data1[199:0]``
      - 200
-     - y = 146.076 to 266.268
+     - y = 144.828 to 263.580
    * - North
      - M5
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 32
-     - x = 3.036 to 130.860, chain by chain from the west
+     - x = 2.988 to 129.516, chain by chain from the west
    * - North
      - M5
      - ``scan_en``, ``scan_mode``
      - 2
-     - x = 65.004 and 68.892
+     - x = 64.332 and 68.172
 
 The feedthrough pins share the west and east edges with the host and line
 pins. Bit k of ``ft_in`` and ``ft_out`` lies at the same height on both edges,
@@ -202,7 +210,7 @@ registers, not from the clock pin (``at_mean_arrival`` in the constraints). The
 top's registers that face the block must therefore be clocked at that arrival,
 or the difference comes out of the top's share of the path. The mean arrivals
 come from sign-off and the insertion and skew from the targets report, both
-with the 5% derates and the extracted parasitics (run record ``r04_signoff``).
+with the 5% derates and the extracted parasitics (run record ``r05_closure``).
 
 .. list-table::
    :header-rows: 1
@@ -215,46 +223,53 @@ with the 5% derates and the extracted parasitics (run record ``r04_signoff``).
      - Skew at SS (ps)
      - Skew at FF (ps)
    * - ``cclk``
-     - 237.6
-     - 135.6
-     - 273.4
-     - 157.8
-     - 63.3
-     - 40.1
+     - 232.3
+     - 133.8
+     - 265.9
+     - 152.5
+     - 61.2
+     - 36.0
    * - ``lclk0``
-     - 147.3
-     - 79.5
-     - 166.0
-     - 89.3
-     - 33.7
-     - 18.7
+     - 140.4
+     - 76.8
+     - 156.7
+     - 87.1
+     - 51.0
+     - 30.8
    * - ``lclk1``
-     - 145.8
-     - 78.8
-     - 163.0
-     - 88.7
-     - 33.3
-     - 20.4
+     - 148.7
+     - 80.9
+     - 168.5
+     - 94.0
+     - 52.8
+     - 31.8
    * - ``lclk2``
-     - 158.6
-     - 84.9
-     - 184.3
-     - 98.0
-     - 43.3
-     - 22.1
+     - 142.8
+     - 77.3
+     - 160.4
+     - 86.5
+     - 31.5
+     - 16.9
    * - ``lclk3``
-     - 153.8
-     - 82.7
-     - 171.8
-     - 91.8
-     - 32.0
-     - 17.4
+     - 176.6
+     - 93.7
+     - 196.3
+     - 105.1
+     - 39.6
+     - 23.5
 
 Insertion is the latest arrival at a register or macro clock pin, and skew is
 that arrival less the earliest one. The limits inside the block are 350 ps of
 insertion and 80 ps of skew on every clock. Every port register lies within
-10.1 ps of its clock's mean arrival at SS. The Liberty views carry the
+10.0 ps of its clock's mean arrival at SS. The Liberty views carry the
 insertion as minimum and maximum clock-tree paths on each clock pin.
+
+Sign-off drives every input, the clock pins included, from a
+``BUFx2_ASAP7_75t_R``, so its arrivals above include that driver. The SDC views
+leave the clock pins undriven, so their budgets count from a mean arrival of
+194.6 ps on ``cclk`` and 90.6 to 123.2 ps on the lane clocks at SS, and 117.5
+and 55.8 to 72.8 ps at FF (SDC views of run record ``r05_closure``). The top
+adds the delay of its own clock driver to these.
 
 Resets
 ------
@@ -407,10 +422,10 @@ Power
 -----
 
 The supplies ``VDD`` and ``VSS`` are pins on M9, twelve straps each, 1.6 um
-wide, 10.8 um apart and running from y = 1.071 to 266.499 um. The ``VDD``
+wide, 10.8 um apart and running from y = 1.071 to 263.799 um. The ``VDD``
 straps are centred at x = 8.28 to 127.08 um and the ``VSS`` straps at x = 5.08
-to 123.88 um (LEF of run record ``r04_signoff``). The top's grid must join
-every strap.
+to 123.88 um (routed DEF of run record ``r05_closure``). The top's grid must
+join every strap.
 
 The block's share of the chip's static drop is 3% per rail, from its M9 pins
 to every cell rail. Drops add along the hierarchy, so the drop in the top's
@@ -424,20 +439,24 @@ own share of the chip's limit.
      - Static drop
      - Worst place
    * - ``VDD``
-     - 2.80% (19.6 mV)
-     - ``u_buffer3.u_sram_lo.u_macro``, (22.2, 219.1) um
+     - 0.91% (6.4 mV)
+     - ``u_buffer0.u_sram_hi.u_macro``, (22.2, 46.3) um
    * - ``VSS``
-     - 2.58% (18.1 mV)
-     - ``u_buffer0.u_sram_lo.u_macro``, (22.2, 18.2) um
+     - 1.16% (8.1 mV)
+     - ``u_buffer3.u_sram_lo.u_macro``, (22.2, 217.0) um
 
 Sign-off computed the drop at the typical corner, 0.7 V, with the activity of
 the workload run and ideal supplies at the M9 pins (run record
-``r04_signoff``). The macros count 2.5 mW per ``fakeram7_64x256`` and 1.2 mW
-per ``fakeregfile_64x64``, 19.6 mW in each copy. Their Liberty has a typical
-view only, so the drop figures are estimates. The block draws 130.5 mW at TT on
-the workload, 81.1 mW of it counted in the macros (sign-off power check, run
-record ``r04_signoff``), which is an estimate for the same reason. Each copy
-counts with the power of its own workload.
+``r05_closure``). Each macro counts its Liberty power at the workload plus
+2.5 mW per ``fakeram7_64x256`` and 1.2 mW per ``fakeregfile_64x64``, which
+is 7.3 mW for a register file and 5.7 mW for a bank. Their Liberty has a
+typical view only, so the drop figures are estimates. The block draws
+128.8 mW at TT on the workload, 81.1 mW of it in the macros (sign-off
+power check, run record ``r05_closure``), which is an estimate for the same
+reason. Each copy counts with the power of its own workload. Every register
+file has M5 and M7 straps of its own (Accentor-ILV floorplan and clocking,
+Power grid), which brought the worst drop down from 2.80% (run record
+``r04_signoff``).
 
 Gray pointer buses
 ------------------
@@ -449,7 +468,7 @@ to the first synchroniser stage, and the spread is the latest arrival of a bus
 bit at its first stage less the earliest. The bounds are 600 ps of delay and
 250 ps of spread, and every bus meets them.
 
-.. list-table:: Gray pointer buses (targets report, run record ``r04_signoff``)
+.. list-table:: Gray pointer buses (targets report, run record ``r05_closure``)
    :header-rows: 1
 
    * - Bus
@@ -462,59 +481,59 @@ bit at its first stage less the earliest. The bounds are 600 ps of delay and
    * - Write pointer 0
      - ``lclk0``
      - ``cclk``
-     - 53.9
-     - 123.2
-     - 23.8
-     - 56.7
+     - 65.3
+     - 131.1
+     - 29.5
+     - 60.2
    * - Read pointer 0
      - ``cclk``
      - ``lclk0``
-     - 72.1
-     - 135.3
-     - 34.5
-     - 62.2
+     - 69.3
+     - 136.8
+     - 32.7
+     - 62.8
    * - Write pointer 1
      - ``lclk1``
      - ``cclk``
-     - 52.9
-     - 118.6
-     - 24.0
-     - 54.6
+     - 58.6
+     - 127.8
+     - 25.1
+     - 58.5
    * - Read pointer 1
      - ``cclk``
      - ``lclk1``
-     - 71.9
-     - 138.7
-     - 34.3
-     - 63.6
+     - 74.7
+     - 144.2
+     - 35.5
+     - 65.8
    * - Write pointer 2
      - ``lclk2``
      - ``cclk``
-     - 51.0
-     - 116.7
-     - 23.4
-     - 53.7
+     - 68.9
+     - 137.8
+     - 29.8
+     - 63.0
    * - Read pointer 2
      - ``cclk``
      - ``lclk2``
-     - 77.9
-     - 135.9
-     - 34.3
-     - 62.5
+     - 76.7
+     - 142.9
+     - 35.6
+     - 65.1
    * - Write pointer 3
      - ``lclk3``
      - ``cclk``
-     - 54.1
-     - 124.0
-     - 23.7
-     - 57.1
+     - 67.3
+     - 134.7
+     - 29.3
+     - 61.3
    * - Read pointer 3
      - ``cclk``
      - ``lclk3``
-     - 83.2
-     - 140.1
-     - 36.3
-     - 64.8
+     - 72.1
+     - 143.3
+     - 34.2
+     - 65.8
 
 Each bus has seven bits. Each write pointer runs from ``lclk`` h to ``cclk``
 and each read pointer from ``cclk`` to ``lclk`` h, both through three-flop
@@ -576,8 +595,8 @@ its own clock.
      - Data at ``scan_out``
    * - 0 and 1
      - ``lclk0``
-     - 794 and 795
-     - true on chain 0, inverted on chain 1
+     - 795 and 794
+     - inverted on chain 0, true on chain 1
    * - 2 and 3
      - ``lclk1``
      - 794 and 795
@@ -588,15 +607,16 @@ its own clock.
      - true on chain 4, inverted on chain 5
    * - 6 and 7
      - ``lclk3``
-     - 795 and 794
-     - inverted on chain 6, true on chain 7
+     - 794 and 795
+     - true on chain 6, inverted on chain 7
    * - 8 to 15
      - ``cclk``
      - 990 each
      - true
 
-The lengths are those of the routed block. Each scan flop passes its scan data
-on inverted, so a chain with an odd number of flops gives its data inverted at
+The lengths are those of the routed block of run record ``r05_closure``, as
+the shift simulation traced them. Each scan flop passes its scan data on
+inverted, so a chain with an odd number of flops gives its data inverted at
 ``scan_out``. A full load takes 990 shifts, 9.9 us at 100 MHz.
 
 In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and all five clocks
@@ -623,12 +643,14 @@ Scan enable
 
 ``scan_en`` drives the SE pin of every scan flop (14,276) and of every clock
 gate (36) through one buffered net. Both modes hold it by case analysis, so the
-sign-off timing checks no path from it. Its arrival is measured on its own by
+sign-off timing checks no path from it. Sign-off does check the slew on that
+net in both modes, so the flow lifts the constant to repair the net's slew,
+after the clock tree and again in the ECO. Its arrival is measured on its own by
 ``make scan-enable``, with ``scan_en`` released and ``scan_mode`` held as each
 mode holds it, at SS with 5% OCV and the extracted parasitics. Times count from
 the clock edge at the clock port and from the change of ``scan_en`` at its
 port, with no driving cell on either, as in the hand-off views. The figures
-below come from run r04_signoff (commit d0fb1c0) in shift mode. The functional
+below come from run record ``r05_closure`` in shift mode. The functional
 constraints give the same arrivals and a window 2 ps shorter, because of the
 smaller setup uncertainty of ``cclk``.
 
@@ -646,43 +668,43 @@ smaller setup uncertainty of ``cclk``.
    * - ``cclk``
      - 7,920
      - 36
-     - 1361
-     - 65
-     - 90 to 233
-     - 1364
-     - 170
+     - 1824
+     - 61
+     - 86 to 224
+     - 1828
+     - 164
    * - ``lclk0``
      - 1,589
      - 0
-     - 691
-     - 313
-     - 83 to 106
-     - 715
-     - -193
+     - 1750
+     - 564
+     - 83 to 109
+     - 1765
+     - -445
    * - ``lclk1``
      - 1,589
      - 0
-     - 687
-     - 252
-     - 82 to 108
-     - 708
-     - -131
+     - 1607
+     - 547
+     - 83 to 112
+     - 1618
+     - -428
    * - ``lclk2``
      - 1,589
      - 0
-     - 684
-     - 158
-     - 88 to 116
-     - 705
-     - -33
+     - 1162
+     - 392
+     - 80 to 104
+     - 1183
+     - -273
    * - ``lclk3``
      - 1,589
      - 0
-     - 667
-     - 176
-     - 96 to 121
-     - 668
-     - -43
+     - 1290
+     - 140
+     - 108 to 137
+     - 1276
+     - 13
 
 The time settled before the edge is, at each flop or gate, the latest enable
 arrival less the earliest clock arrival, plus the setup time of the SE pin and
@@ -690,21 +712,23 @@ the setup uncertainty. The time held after the edge is the latest clock arrival
 plus the hold time and the hold uncertainty, less the earliest enable arrival.
 A negative value means that the enable may change that long before the edge.
 
-The top must therefore change ``scan_en`` at the block's port at least 1.4 ns
+The top must therefore change ``scan_en`` at the block's port at least 1.83 ns
 before the first capture edge and no earlier than 0.17 ns after the last shift
 edge, measured from those edges at the clock ports. The same window applies on
 the way back: the enable must stay low until 0.17 ns after the last capture
-edge and be high 1.4 ns before the first shift edge. The lane clocks alone need
-0.72 ns before the edge and nothing after it. Any skew of the top between
+edge and be high 1.83 ns before the first shift edge. The lane clocks alone
+need 1.77 ns before the edge and 0.02 ns after it. Any skew of the top between
 ``scan_en`` and the clock ports adds to both figures. The 10 ns shift cycle
-holds this window easily. The capture edge must come at least 1.53 ns after
-the last shift edge, which is two ``cclk`` cycles at the functional period
-(881.5 ps), so a capture one cycle after the last shift is not timed.
+holds this window easily. The capture edge must come at least 2.0 ns after
+the last shift edge, which is more than two ``cclk`` cycles at the functional
+period (881.5 ps), so a capture less than three cycles after the last shift is
+not timed.
 
 The longest arrival is at the SE pin of
-``u_interleaver0.g_path[1].u_current_gate.u_icg``. The enable reaches the
-interleaver clock gates last, through a string of 18 buffers and inverters, while a
-clock gate takes its clock ahead of the leaf buffers. The hold figure comes
-from the flops of ``u_interleaver1.g_path[0]``, which sit early on the enable
-net and late on the ``cclk`` tree. At FF the same measurement gives 673 ps
-before and 102 ps after the edge, inside the SS window.
+``u_interleaver0.g_path[0].g_slot[5].u_gate.u_icg``. The enable reaches the
+interleaver clock gates last, through a string of 17 buffers and inverters,
+while a clock gate takes its clock ahead of the leaf buffers. The hold figure
+comes from the flops of ``u_interleaver1.g_path[1]``, which sit one buffer
+from the enable port and late on the ``cclk`` tree. In run record
+``r04_signoff`` the enable settled 1.36 ns before the edge. The report covers
+SS only.

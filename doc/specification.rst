@@ -400,9 +400,10 @@ and the gearbox start above gives nine cycles as the worst case.
 Feedthrough
 -----------
 
-``ft_in`` passes to ``ft_out`` through exactly two ``cclk`` register stages, one
-at each edge. The stages have no reset, so a reset of this block never
-interrupts the receive path.
+``ft_in`` passes to ``ft_out`` through exactly two ``cclk`` register stages.
+Placement decides where the stages lie, and both came out in the read column
+(Accentor-ILV floorplan and clocking, Columns). The stages have no reset, so a
+reset of this block never interrupts the receive path.
 
 Size budget
 -----------
@@ -411,8 +412,8 @@ The plan gave the units about 42,000 cells and the clock trees, repair and
 hold buffers about 8,000 more, or about 50,000 placed cells. The table sets the
 plan's estimates beside the cells counted in the synthesised netlist
 (``build/synth/accentor_ilv.v``) and in the routed netlist
-(``build/flow/final/accentor_ilv.v``) of run record ``r04_signoff`` (commit
-d0fb1c0, one accumulation row). Macros, taps and fill are not counted.
+(``build/flow/final/accentor_ilv.v``) of run record ``r05_closure`` (one
+accumulation row). Macros, taps and fill are not counted.
 
 Synthesis names every register by its place in the hierarchy (for example
 ``u_front_end0.host_word[77]``) but numbers the combinational cells without
@@ -435,17 +436,17 @@ unit, and the cells that the flow added are counted by kind.
      - 4
      - 13,600
      - 22,149
-     - 21,769
+     - 22,060
    * - ``elastic_buffer``
      - 4
      - 1,400
      - 3,695
-     - 3,611
+     - 3,620
    * - ``settings_handshake``
      - 4
      - in ``config_port``
      - 907
-     - 906
+     - 907
    * - ``deskew_control``
      - 1
      - 500
@@ -455,32 +456,32 @@ unit, and the cells that the flow added are counted by kind.
      - 1
      - 4,000
      - 4,003
-     - 3,956
+     - 4,003
    * - ``symbol_mapper``
      - 2
      - 3,200
      - 2,487
-     - 2,472
+     - 2,478
    * - ``convolutional_interleaver``
      - 2
      - 9,200 at two rows
      - 9,113
-     - 9,058
+     - 9,100
    * - ``hamming_encoder``
      - 4
      - 1,600
      - 1,735
-     - 1,624
+     - 1,735
    * - ``line_gearbox``
      - 2
      - 6,400
      - 7,860
-     - 7,621
+     - 7,792
    * - ``config_port``
      - 1
      - 1,500
      - 866
-     - 852
+     - 866
    * - ``feedthrough``
      - 1
      - 850
@@ -495,7 +496,7 @@ unit, and the cells that the flow added are counted by kind.
      - 
      - 
      - 377
-     - 369
+     - 373
    * - scan output placeholders, replaced by the chain stitch
      - 
      - 
@@ -505,32 +506,32 @@ unit, and the cells that the flow added are counted by kind.
      - 
      - about 42,000
      - 55,513
-     - 54,543
+     - 55,239
    * - Hold buffers
      - 
      - 
      - 
-     - 5,630
+     - 2,722
    * - Timing repair buffers and inverters
      - 
      - 
      - 
-     - 3,379
+     - 388
    * - Logic remapped by timing repair
      - 
      - 
      - 
-     - 641
+     - 192
    * - Slew and load buffers
      - 
      - 
      - 
-     - 364
+     - 1,518
    * - Input port buffers
      - 
      - 
      - 
-     - 835
+     - 855
    * - Output port buffers
      - 
      - 
@@ -540,7 +541,7 @@ unit, and the cells that the flow added are counted by kind.
      - 
      - 
      - 
-     - 592
+     - 489
    * - Macro clock pin buffers
      - 
      - 
@@ -555,21 +556,22 @@ unit, and the cells that the flow added are counted by kind.
      - 
      - 
      - 
-     - 15
+     - 16
    * - Added by the flow in all
      - 
      - about 8,000
      - 
-     - 12,933
+     - 7,657
    * - Block
      - 
      - about 50,000
      - 55,513
-     - 67,476
+     - 62,896
 
-The chain stitch and timing repair removed or replaced 970 cells of
-synthesis, so the units hold 54,543 cells after routing. The block is 35%
-above the plan's 50,000 placed cells for the following reasons:
+The chain stitch and timing repair removed or replaced 274 cells of
+synthesis, so the units hold 55,239 cells after routing. The block is 26%
+above the plan's 50,000 placed cells, because the units came out 32% above
+the plan's 42,000 cells at synthesis for the following reasons:
 
 * Each front-end sub-stream compares the 48 common marker bits at all 25 bit
   positions (100 comparators of 48 bits a host lane), and keeps 125 history
@@ -582,10 +584,14 @@ above the plan's 50,000 placed cells for the following reasons:
   which the plan's 350 cells did not cover.
 * Each gearbox has 673 registers for its 400-bit buffer and 200-bit output
   word, with the insert and extract shifts between them.
-* The flow added 12,933 cells against about 8,000. Hold repair placed 5,630
-  buffers, of which only 72 lie on paths into macro inputs. The ``scan_en``
-  net takes 932 of the repair and slew buffers, and nearly every port bit
-  has a buffer of its own (1,686 in all).
+
+The flow added 7,657 cells, within the plan's 8,000. Hold repair placed 2,722
+buffers, 2,126 of them on paths whose worst hold check is at a macro input
+(buffer census). The ``scan_en`` net takes 581 of the repair and slew
+buffers, and nearly every port bit has a buffer of its own (1,706 in all).
+The layout of run record ``r04_signoff`` added 12,933 cells, 5,630 of them
+hold buffers, before the changes to repair and hold described in the
+Accentor-ILV floorplan and clocking, Inserted buffers.
 
 The configuration port and the four settings transfers come to 1,773
 synthesised cells against the plan's 1,500 for both, and the mappers came out below the plan.
