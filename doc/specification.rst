@@ -320,9 +320,9 @@ message boundary and every output message follows exactly one setting. A far-end
 deinterleaver sees up to 248 messages after the change that mix both settings.
 
 The longest path is 248 messages of 120 bits at 212.5 Gb/s, or 140.05 ns on
-average and up to 141.0 ns for one word after cycle quantisation. This is above
+average and up to 141.05 ns for one word after cycle quantisation. This is above
 the specification's 140 ns for the longest path. The 248-word depth is kept and
-the 140 ns bound is listed as a miss at 141.0 ns.
+the 140 ns bound is listed as a miss at 141.05 ns.
 
 Each delayed path is stored in its own single-port 64 x 256 bank, six words to
 a row. A completed row is written in the cycle after its last word arrives, and
