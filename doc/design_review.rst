@@ -134,7 +134,7 @@ A test below is a run of the top-level testbench (``test=NAME``).
        depth is kept, and the bound is listed as a miss with its figure in
        ``signoff/pending``.
      - model's delay figure printed by the testbench, run record
-       ``r04_signoff``
+       ``r05_closure``
    * - 15
      - The placed-cell range for ``ACCUMULATION_ROWS`` 1 to 4 was overstated.
      - minor

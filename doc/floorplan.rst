@@ -792,7 +792,7 @@ Bypass latency
 
 In bypass, every bit leaves at most nine ``cclk`` cycles after the read that
 took it from the elastic buffer. The bench measured nine cycles (``latency``,
-run record ``r04_signoff``).
+run record ``r05_closure``).
 
 .. list-table::
    :header-rows: 1

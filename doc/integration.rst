@@ -405,7 +405,7 @@ The constraints also set ``scan_mode`` and ``scan_en`` to 0 in the ``func``
 mode and to 1 in the ``shift`` mode, and derate the macros by 10% because their
 Liberty has a typical view only. Sign-off's crossing check found 374
 crossings in the ``func`` mode, all through the synchronisers and held
-registers above and none unlisted (run record ``r04_signoff``).
+registers above and none unlisted (run record ``r05_closure``).
 
 Feedthrough
 -----------
@@ -552,7 +552,7 @@ Known weaknesses
   are estimates.
 * The longest interleaver path takes 141.05 ns for one word and 140.05 ns on
   average, against the specification's 140 ns (bench figure, run record
-  ``r04_signoff``). The specification's 248-message depth fixes that delay, so
+  ``r05_closure``). The specification's 248-message depth fixes that delay, so
   the miss stands in ``signoff/pending``.
 
 Scan chains

@@ -61,3 +61,48 @@ One row per run that decided something. Setup is the worst slack at SS with
      - 0
      - 0
      - 34,956
+   * - ``r05_closure`` trial of the scan chains
+     - 8ce1fce with changes
+     - GDS
+     - 
+     - 
+     - +6.4 (shift)
+     - 
+     - 
+     - 34,956
+   * - ``r05_closure`` trial of the buffer fixes
+     - 8ce1fce with changes
+     - GDS and ECO
+     - +74.4
+     - 0
+     - +6.3
+     - 
+     - 
+     - 34,956
+   * - ``r05_closure`` trial of the register-file straps
+     - 8ce1fce with changes
+     - GDS
+     - +59.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 34,956
+   * - ``r05_closure`` all changes in the frozen outline
+     - e29e958
+     - GDS and ECO
+     - +48.9 (flow)
+     - 0
+     - +6.0 (flow)
+     - 
+     - 
+     - 34,956
+   * - ``r05_closure`` clean rebuild
+     - 34bdb43
+     - sign-off, PASS
+     - +63.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 34,246
