@@ -58,3 +58,26 @@ proc crossing_input {inst} {
     }
     return 0
 }
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# position along a Hilbert curve on a grid of side by side cells, from cell (0, 0) to cell (side - 1, 0)
+proc curve_index {side x y} {
+    set index 0
+    for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+        set right [expr {($x & $step) ? 1 : 0}]
+        set up [expr {($y & $step) ? 1 : 0}]
+        incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+        if {!$up} {
+            if {$right} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}

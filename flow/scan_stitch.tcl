@@ -4,11 +4,6 @@ set chain_count $::env(SCAN_CHAINS)
 
 source $::env(FLOW_SCRIPTS)/scan_nets.tcl
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc bounds {flops} {
     lassign [centre [lindex $flops 0]] x_low y_low
     set x_high $x_low
@@ -42,24 +37,6 @@ proc split_region {flops parts} {
     set cut [expr {[llength $sorted] * $half / $parts}]
     return [concat [split_region [lrange $sorted 0 [expr {$cut - 1}]] $half] \
         [split_region [lrange $sorted $cut end] [expr {$parts - $half}]]]
-}
-
-# position along a Hilbert curve on a grid of side by side cells, from cell (0, 0) to cell (side - 1, 0)
-proc curve_index {side x y} {
-    set index 0
-    for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
-        set right [expr {($x & $step) ? 1 : 0}]
-        set up [expr {($y & $step) ? 1 : 0}]
-        incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
-        if {!$up} {
-            if {$right} {
-                set x [expr {$side - 1 - $x}]
-                set y [expr {$side - 1 - $y}]
-            }
-            lassign [list $y $x] x y
-        }
-    }
-    return $index
 }
 
 # the curve is stretched over the chain's own box and enters and leaves on its north side,
