@@ -193,7 +193,9 @@ Registers
      - ``CONTROL``
      - read, write
      - 0
-     - bit 0: interleaver bypass; bit 1: write 1 to restart alignment, reads 0
+     - bit 0: interleaver bypass; bit 1: write 1 to restart alignment, reads 0;
+       bit 2 (release 1.1): identification mode, 0 by UM0 bits 3:0, 1 by the
+       ``UNIQUE_MARKER`` table
    * - 0x02
      - ``LANE_MAP_LO``
      - read, write
@@ -229,7 +231,8 @@ Registers
      - ``LANE_NUMBERS_LO``
      - read
      - 
-     - bits 4k+3:4k: lane number received on sub-stream k (host lanes 0 and 1)
+     - bits 4k+3:4k: lane number of sub-stream k (host lanes 0 and 1), received
+       in mode 0, looked up in mode 1
    * - 0x0B
      - ``LANE_NUMBERS_HI``
      - read
@@ -240,10 +243,24 @@ Registers
      - read
      - 
      - bits 8h+6:8h: synchronised fill of buffer h
+   * - 0x0D
+     - ``LANE_ID_STATUS`` (release 1.1)
+     - read
+     - 0
+     - bits 15:0: lookup valid, per sub-stream; bit 16: lookup busy
+   * - 0x10 + i
+     - ``UNIQUE_MARKER_i`` (release 1.1), i = 0 to 15
+     - read, write
+     - 0
+     - bits 23:0: {UM2, UM1, UM0} of the marker that lane number i carries
 
 A value of 0 in a threshold field is taken as 1. A spacing below 1,000 symbols
 is taken as 1,000. The register reads back what was written. The lane numbers
-of a host lane are meaningful only while its locked bit is set.
+of a host lane are meaningful only while its locked bit is set, and in mode 1
+only while the busy bit is clear. ``LANE_ID_STATUS`` is defined only while the
+busy bit is clear. Bits 31:24 of a ``UNIQUE_MARKER`` entry read 0. Software
+loads the table in mode 0 and then sets ``CONTROL`` bit 2, because a table
+write in mode 1 restarts alignment.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +286,9 @@ of a host lane are meaningful only while its locked bit is set.
      - lane reset while aligned, per host lane
    * - 20
      - malformed request header
+   * - 21
+     - unknown marker (release 1.1): a lookup in mode 1 found no entry, or two
+       or more, equal to a sub-stream's unique bits
 
 Settings in the lane domains
 ----------------------------
@@ -307,7 +327,25 @@ Requests that meet
    * - A restart bit write while aligned
      - ``line_valid`` is low from the second cycle after the data word and
        alignment restarts; no error
-   * - ``cfg_out_ready`` low
+   * - A ``CONTROL`` write that changes bit 2 (release 1.1), in any state
+     - alignment restarts in the new mode; while aligned, ``line_valid`` is
+       low from the second cycle after the data word; no error is set
+   * - A ``CONTROL`` write that leaves bit 2 as it is, while aligned in mode 1
+     - as in mode 0: only the bypass and restart bits act
+   * - A ``UNIQUE_MARKER`` write in mode 1 (release 1.1), in any state
+     - the entry changes and alignment restarts; while aligned, ``line_valid``
+       is low from the second cycle after the data word; a lookup that runs is
+       cut short; no error is set, also while entries are equal for a time
+   * - A ``UNIQUE_MARKER`` write in mode 0
+     - only the entry changes
+   * - A restart or lane-map write, a loss of lock or a lane reset while a
+       lookup runs (release 1.1)
+     - the lookup is cut short, busy and the valid bits clear, no error is set,
+       and the next attempt looks up anew
+   * - A read of ``LANE_ID_STATUS`` while a lookup runs (release 1.1)
+     - bit 16 reads 1; the valid bits and ``LANE_NUMBERS`` are not defined
+   * - A read of a ``UNIQUE_MARKER`` entry while a lookup runs (release 1.1)
+     - the entry's value; the lookup goes on and may take a cycle longer
      - the response is held; no further request is accepted after the current
        one is complete
 
@@ -331,6 +369,13 @@ Resets
        ignored. If aligned, the core sets the lane reset bit, sets
        ``line_valid`` low and realigns once lane i relocks. Other lanes keep
        lock and set no error.
+   * - ``core_rst_n``, release 1.1 state
+     - The table, ``CONTROL`` bit 2, ``LANE_ID_STATUS`` and the unknown-marker
+       bit clear, so the block restarts in mode 0 with an empty table.
+   * - ``lane_rst_n`` i, release 1.1 state
+     - The table, the mode bit and the status stay. A running lookup is cut
+       short without an error; in mode 1 the attempt after the lane relocks
+       looks up anew.
    * - any reset
      - ``ft_out`` keeps following ``ft_in``.
 

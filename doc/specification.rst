@@ -16,6 +16,12 @@ The RTL that implements this specification is frozen at commit 156d2a3. A
 later change to it needs a reason from a report, a review or a failing test,
 recorded with the run records.
 
+Release 1.1 adds lane identification by the unique marker bytes as a
+functional ECO on the routed release 1.0 database. It is described in the
+section "Release 1.1: lane identification by the unique marker bytes", and
+the sections it changes say so. With ``CONTROL`` bit 2 clear, release 1.1
+behaves exactly as release 1.0.
+
 The ports, registers and configuration packets are specified in the
 Accentor-ILV interface manual. The review findings against this plan and their
 fixes are in the Accentor-ILV design review.
@@ -81,14 +87,21 @@ significant bit first.
      - matched: 0x65, 0xB5, 0xD9
    * - UM0
      - 64 to 71
-     - lane number in bits 3:0
+     - mode 0: lane number in bits 3:0; mode 1 (release 1.1): looked up with
+       UM1 and UM2
+   * - UM1, UM2
+     - 72 to 87
+     - mode 1 (release 1.1): looked up with UM0
    * - all others
      - 
      - not checked
 
-A marker is recognised when all 48 common bits match. The lane number of a FEC
-lane is UM0 bits 3:0 of the marker at which it locks. The per-lane unique bytes
-of the standard are not decoded, so the lane number is the project's own field.
+A marker is recognised when all 48 common bits match. In identification mode
+0, the lane number of a FEC lane is UM0 bits 3:0 of the marker at which it
+locks, a field of the project's own. In mode 1 (release 1.1) the 24 unique
+bits UM0 to UM2 are looked up in a table that software loads, as the section
+on release 1.1 describes, so that a host that sends the 400GBASE-R markers is
+identified.
 
 The spacing is held in ``MARKER_SPACING`` in symbols. The default of 278,528
 symbols is 111,411 words of 25 bits plus 5 bits, so a marker's bit offset within
@@ -597,3 +610,186 @@ The configuration port and the four settings transfers come to 1,773
 synthesised cells against the plan's 1,500 for both, and the mappers came out below the plan.
 The per-unit table of run record ``r01_first_synthesis`` is at two
 accumulation rows.
+
+Release 1.1: lane identification by the unique marker bytes
+-----------------------------------------------------------
+
+A host that sends the 400GBASE-R markers carries the FEC lane in the unique
+bytes UM0, UM1 and UM2 of each marker, whose values differ per lane and do
+not hold the lane number in UM0 bits 3:0. Release 1.0 locks to such traffic,
+but its lane-order check then fails at every marker row and alignment never
+completes. Release 1.1 adds a second identification mode that looks the 24
+unique bits up in a table of sixteen entries that software loads. It is
+built as a functional ECO on the routed release 1.0 database. Ports, rates,
+latency and the deskew range are unchanged.
+
+Identification mode
+~~~~~~~~~~~~~~~~~~~
+
+``CONTROL`` bit 2 selects the mode. It is 0 after a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Lane number of a sub-stream
+   * - 0
+     - UM0 bits 3:0 of the marker at which the sub-stream locked, as in
+       release 1.0
+   * - 1
+     - the index of the one ``UNIQUE_MARKER`` entry equal to UM2, UM1 and UM0
+       of the sub-stream's marker, taken anew in every alignment attempt
+
+Entry ``i`` (``UNIQUE_MARKER_i``, address 0x10 + ``i``) holds {UM2, UM1, UM0}
+in bits 23:0, so that entry bit ``j`` is marker bit ``64 + j``. The table is
+reset to zero. Software loads it in mode 0 and then sets bit 2. This design
+holds no values of its own for the table. The interface manual gives the
+registers, and the ``ERRORS`` and status bits that release 1.1 adds.
+
+In mode 0 the lane numbers of a locked host lane are those it received, also
+right after a change from mode 1, while the lanes stay locked. In mode 1 they
+are written by the lookup.
+
+Only a ``CONTROL`` write that changes bit 2 is a mode change. It restarts
+alignment without an error, in any state, as a lane-map write does. A table
+write restarts alignment in the same way in mode 1, and changes only the
+entry in mode 0. A ``CONTROL`` write that leaves bit 2 as it is (a bypass
+write) behaves as in release 1.0.
+
+Taking the unique bits
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the re-slip of an attempt, every marker starts at bit 0 of its word and
+the four buffers are held at the row with the four marker flags, row ``r``.
+Marker bits 64 to 74 then lie in word bits 14 to 24 of row ``r + 2``, and
+marker bits 75 to 87 in word bits 0 to 12 of row ``r + 3``. The unique bits
+are taken from these two rows in ``cclk``, through the read register of each
+buffer and one output of the lane crossbar, while the buffers stay held. No
+front end changes and no signal crosses a clock domain that did not before.
+Only the re-slipped marker lies at bit 0, because later markers move by 5
+bits a period, so the bits are taken from that marker alone.
+
+Lookup
+~~~~~~
+
+In mode 1, an attempt that reaches step 5 of the alignment procedure with its
+buffers held and the smallest synchronised fill at least 4 rows does not yet
+align. It runs a lookup first:
+
+#. The busy bit is set and every valid bit is cleared.
+#. For each sub-stream ``n = 4h + s`` in turn, ``n`` = 0 to 15, rows ``r + 2``
+   and ``r + 3`` are read again from every buffer, the 24 unique bits of
+   sub-stream ``s`` of host lane ``h`` are taken, and they are compared with
+   entries 0 to 15, one entry a cycle.
+#. The number of sub-stream ``n`` is the index of the one equal entry, and its
+   valid bit is set. With no equal entry, or with two or more, the valid bit
+   stays clear and the number is 0.
+#. After sub-stream 15 the busy bit is cleared. The lookup takes at most 400
+   ``cclk`` cycles.
+
+If every sub-stream is valid, the buffers return to following their write
+pointers and the attempt goes on from the quiet-row count of step 2: 64 rows
+with no marker flag, a second re-slip request, hold and start fill as in
+steps 3 to 5. The block then aligns. The lane-order check at every marker
+row, the first read's row included, uses the looked-up numbers. If any
+sub-stream is not valid, the unknown-marker bit of ``ERRORS`` is set and the
+attempt restarts from step 1.
+
+The excess-skew checks of steps 4 and 5 do not apply during the lookup. The
+held buffers fill up, and rows that find a buffer full are dropped. Those rows
+are never used, and the second re-slip request clears the overflow flag as it
+does in release 1.0.
+
+A restart request, a mode change, a table write in mode 1, a loss of lock, a
+lane reset or a core reset cuts a running lookup short. Busy and every valid
+bit are then cleared and no error is set. The next attempt takes the bits
+anew.
+
+Bring-up time in mode 1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every attempt in mode 1 takes the unique bits and looks them up before its
+first checked marker row, so that a relock with other lanes is seen at the
+next attempt and a marker with a bit error in its unique bytes costs one
+attempt. The second re-slip is applied at the next tracked marker, so an
+attempt in mode 1 takes one marker period and at most 400 ``cclk`` cycles
+more than in mode 0. At the default spacing the marker period is 111,411.2
+host words, or 104.9 us.
+
+Resets in release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The table, the mode bit, the valid and busy bits and the unknown-marker bit
+are in the core domain. A core reset clears them all, so the block returns to
+mode 0 with an empty table. A lane reset alone leaves them as they are. It
+cuts a running lookup short, without an error, and in mode 1 the next attempt
+after the lane relocks runs a new lookup.
+
+Size budget of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change must fit the routed release 1.0 block, whose utilisation is 53.0%
+(run record ``r05_closure``). One point of utilisation is 342 um2 of the core,
+about 1,500 cells of the block's average size. The cells are counted by part
+before the RTL is written, from the ASAP7 cell areas (scan flop 0.365 um2,
+clock gate 0.262 um2, two-input gate 0.06 to 0.13 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - Other cells
+     - Area, um2
+   * - Table: 16 entries of 24 bits, one clock gate an entry, reset through a
+       shared masked data word
+     - 384
+     - 16 gates, 40 decode
+     - 147
+   * - Entry select, shared by register reads and the lookup (24 bits, 16 to 1)
+     - 
+     - 260
+     - 30
+   * - Register decode and read of the table, mode bit, status and error bit
+     - 2
+     - 60
+     - 7
+   * - Lookup control: states, sub-stream, entry and step counters, busy
+     - 16
+     - 60
+     - 12
+   * - Taken bits and their comparator
+     - 24
+     - 60
+     - 15
+   * - Match index and count of the current sub-stream
+     - 6
+     - 15
+     - 3
+   * - Valid bits and the write path of the lane numbers in mode 1
+     - 16
+     - 100
+     - 15
+   * - Peek address and read enable in the four elastic buffers
+     - 
+     - 50
+     - 5
+   * - Select of one crossbar output during the lookup
+     - 
+     - 4
+     - 1
+   * - Repair and hold buffers of the new logic, about 10%
+     - 
+     - 120
+     - 8
+   * - Change in all
+     - 448
+     - about 800
+     - about 243
+
+The change adds about 1,250 cells and 243 um2, or 0.7 points, so that the
+utilisation stays within a point of 53%. The table's 384 flops are fixed.
+Holding all 384 taken bits at once would add as much again, and so would 16
+comparators in parallel, so the bits of one sub-stream are held at a time and
+compared with one entry a cycle. Run record ``r06_lane_id`` sets the
+synthesised and routed counts beside these.
