@@ -663,9 +663,9 @@ After the re-slip of an attempt, every marker starts at bit 0 of its word and
 the four buffers are held at the row with the four marker flags, row ``r``.
 Marker bits 64 to 74 then lie in word bits 14 to 24 of row ``r + 2``, and
 marker bits 75 to 87 in word bits 0 to 12 of row ``r + 3``. The unique bits
-are taken from these two rows in ``cclk``, through the read register of each
-buffer and one output of the lane crossbar, while the buffers stay held. No
-front end changes and no signal crosses a clock domain that did not before.
+are taken from these two rows in ``cclk``, from the read register of each
+buffer through a 16-way select of the sub-stream, while the buffers stay held.
+No front end changes and no signal crosses a clock domain that did not before.
 Only the re-slipped marker lies at bit 0, because later markers move by 5
 bits a period, so the bits are taken from that marker alone.
 
@@ -774,21 +774,23 @@ clock gate 0.262 um2, two-input gate 0.06 to 0.13 um2).
      - 
      - 50
      - 5
-   * - Select of one crossbar output during the lookup
+   * - Select of the sub-stream's 24 bits from the four read registers
      - 
-     - 4
-     - 1
+     - 240
+     - 24
    * - Repair and hold buffers of the new logic, about 10%
      - 
      - 120
      - 8
    * - Change in all
      - 448
-     - about 800
-     - about 243
+     - about 1,040
+     - about 266
 
-The change adds about 1,250 cells and 243 um2, or 0.7 points, so that the
-utilisation stays within a point of 53%. The table's 384 flops are fixed.
+The change adds about 1,490 cells and 266 um2, or 0.8 points, so that the
+utilisation stays within a point of 53%. The select of the taken bits could
+instead borrow a crossbar output, but that would rebuild the 25 selects of
+that output in the routed block, so the change uses a select of its own. The table's 384 flops are fixed.
 Holding all 384 taken bits at once would add as much again, and so would 16
 comparators in parallel, so the bits of one sub-stream are held at a time and
 compared with one entry a cycle. Run record ``r06_lane_id`` sets the
