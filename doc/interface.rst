@@ -257,8 +257,12 @@ Registers
 A value of 0 in a threshold field is taken as 1. A spacing below 1,000 symbols
 is taken as 1,000. The register reads back what was written. The lane numbers
 of a host lane are meaningful only while its locked bit is set, and in mode 1
-only while the busy bit is clear. ``LANE_ID_STATUS`` is defined only while the
-busy bit is clear. Bits 31:24 of a ``UNIQUE_MARKER`` entry read 0. Software
+only while the busy bit is clear and every valid bit is set. After a lookup
+that was cut short they are not defined. ``LANE_NUMBERS_LO`` and
+``LANE_NUMBERS_HI`` come from one lookup if ``LANE_ID_STATUS`` reads the same
+with busy clear before the first read and after the second. The valid bits of
+``LANE_ID_STATUS`` are defined only while the busy bit is clear, and read 0 in
+mode 0. Bits 31:24 of a ``UNIQUE_MARKER`` entry read 0. Software
 loads the table in mode 0 and then sets ``CONTROL`` bit 2, because a table
 write in mode 1 restarts alignment.
 
@@ -311,7 +315,8 @@ Requests that meet
      - Outcome
    * - A write to ``ERRORS`` in the cycle an error is set
      - the error bit is set
-   * - A read of ``ERRORS`` or ``STATUS`` in the cycle a bit changes
+   * - A read of ``ERRORS``, ``STATUS``, ``LANE_ID_STATUS`` or
+       ``LANE_NUMBERS`` in the cycle a bit changes
      - either value; the order is free
    * - A lane-map write while aligned
      - ``line_valid`` is low from the second cycle after the data word and
@@ -342,10 +347,23 @@ Requests that meet
        lookup runs (release 1.1)
      - the lookup is cut short, busy and the valid bits clear, no error is set,
        and the next attempt looks up anew
+   * - A loss of lock or a lane reset in mode 1 after a lookup and before
+       alignment (release 1.1)
+     - the attempt restarts from step 1, as at every step, without an error,
+       and the next attempt looks up anew
    * - A read of ``LANE_ID_STATUS`` while a lookup runs (release 1.1)
      - bit 16 reads 1; the valid bits and ``LANE_NUMBERS`` are not defined
    * - A read of a ``UNIQUE_MARKER`` entry while a lookup runs (release 1.1)
-     - the entry's value; the lookup goes on and may take a cycle longer
+     - the entry's value, with the usual response time; the lookup compares
+       that cycle's entry again, one cycle later
+   * - A ``CONTROL`` write that changes bit 2 and bit 0 while aligned
+       (release 1.1)
+     - the mode change acts: ``line_valid`` falls and alignment restarts; the
+       bypass setting is taken as written
+   * - A restart of any kind in the last cycle of a lookup (release 1.1)
+     - the restart wins: the attempt restarts and no unknown-marker error is
+       set
+   * - ``cfg_out_ready`` low
      - the response is held; no further request is accepted after the current
        one is complete
 

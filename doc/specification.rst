@@ -646,9 +646,11 @@ reset to zero. Software loads it in mode 0 and then sets bit 2. This design
 holds no values of its own for the table. The interface manual gives the
 registers, and the ``ERRORS`` and status bits that release 1.1 adds.
 
-In mode 0 the lane numbers of a locked host lane are those it received, also
-right after a change from mode 1, while the lanes stay locked. In mode 1 they
-are written by the lookup.
+The core keeps its own copy of the sixteen lane numbers, the 64 ``cclk`` flops
+of release 1.0 that feed the lane-order check and ``LANE_NUMBERS``. In mode 0
+the copy of a host lane follows the numbers that the lane received while its
+synchronised locked bit is set, also right after a change from mode 1 while
+the lanes stay locked. In mode 1 the lookup writes it.
 
 Only a ``CONTROL`` write that changes bit 2 is a mode change. It restarts
 alignment without an error, in any state, as a lane-map write does. A table
@@ -672,38 +674,48 @@ bits a period, so the bits are taken from that marker alone.
 Lookup
 ~~~~~~
 
-In mode 1, an attempt that reaches step 5 of the alignment procedure with its
-buffers held and the smallest synchronised fill at least 4 rows does not yet
-align. It runs a lookup first:
+In mode 1, an attempt that reaches step 5 of the alignment procedure after
+its first re-slip, with its buffers held and the smallest synchronised fill at
+least 4 rows, does not yet align. It runs a lookup first:
 
 #. The busy bit is set and every valid bit is cleared.
 #. For each sub-stream ``n = 4h + s`` in turn, ``n`` = 0 to 15, rows ``r + 2``
    and ``r + 3`` are read again from every buffer, the 24 unique bits of
    sub-stream ``s`` of host lane ``h`` are taken, and they are compared with
-   entries 0 to 15, one entry a cycle.
+   entries 0 to 15, one entry a cycle. These reads leave the read pointer, and
+   the copy of it that the write side sees, at row ``r``, so that a full
+   buffer never overwrites rows ``r`` to ``r + 3``.
 #. The number of sub-stream ``n`` is the index of the one equal entry, and its
    valid bit is set. With no equal entry, or with two or more, the valid bit
    stays clear and the number is 0.
 #. After sub-stream 15 the busy bit is cleared. The lookup takes at most 400
-   ``cclk`` cycles.
+   ``cclk`` cycles, and one cycle more for each ``UNIQUE_MARKER`` read that
+   meets it, because a register read takes the entry select in the cycle of
+   its read header.
 
 If every sub-stream is valid, the buffers return to following their write
 pointers and the attempt goes on from the quiet-row count of step 2: 64 rows
 with no marker flag, a second re-slip request, hold and start fill as in
-steps 3 to 5. The block then aligns. The lane-order check at every marker
-row, the first read's row included, uses the looked-up numbers. If any
-sub-stream is not valid, the unknown-marker bit of ``ERRORS`` is set and the
-attempt restarts from step 1.
+steps 3 to 5. At that second step 5 the block aligns, with no second lookup.
+The lane-order check at every marker row, the first read's row included, uses
+the looked-up numbers. If any sub-stream is not valid, the unknown-marker bit
+of ``ERRORS`` is set and the attempt restarts from step 1. A restart in the
+lookup's last cycle wins, and no error is set then.
 
 The excess-skew checks of steps 4 and 5 do not apply during the lookup. The
-held buffers fill up, and rows that find a buffer full are dropped. Those rows
-are never used, and the second re-slip request clears the overflow flag as it
-does in release 1.0.
+held buffers fill up in every lookup, and rows that find a buffer full are
+dropped and set the overflow flag. Those rows are never used. The second
+re-slip request clears the flag when each lane acts on it, and the core waits
+for every lane's acknowledgement of that request, and for the cleared flag to
+pass its synchroniser, before the checks of step 4 begin.
 
 A restart request, a mode change, a table write in mode 1, a loss of lock, a
 lane reset or a core reset cuts a running lookup short. Busy and every valid
 bit are then cleared and no error is set. The next attempt takes the bits
-anew.
+anew. As at every step of the procedure, a lane that loses lock or enters
+reset between the lookup and alignment restarts the attempt from step 1, so
+numbers looked up before a relock are never used after it. A mode change to 0
+clears the valid bits, which stay clear in mode 0.
 
 Bring-up time in mode 1
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,10 +723,17 @@ Bring-up time in mode 1
 Every attempt in mode 1 takes the unique bits and looks them up before its
 first checked marker row, so that a relock with other lanes is seen at the
 next attempt and a marker with a bit error in its unique bytes costs one
-attempt. The second re-slip is applied at the next tracked marker, so an
-attempt in mode 1 takes one marker period and at most 400 ``cclk`` cycles
-more than in mode 0. At the default spacing the marker period is 111,411.2
-host words, or 104.9 us.
+attempt. The second re-slip is applied at the next tracked marker after the
+quiet-row count, so an attempt in mode 1 takes one marker period more than in
+mode 0 when the lookup, 64 quiet rows and the skew end before that marker,
+and two otherwise. At 43 ns of skew this holds from a spacing of about 1,300
+symbols (520 host words a period). At the default spacing the marker period
+is 111,411.2 host words, or 104.9 us.
+
+From the cycle in which all four lanes report locked, alignment in mode 0
+completes within two marker periods and 200 host words, and in mode 1 within
+three marker periods and 600 host words at spacings of 1,300 symbols and
+more, or four periods and 600 host words below.
 
 Resets in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -728,9 +747,10 @@ after the lane relocks runs a new lookup.
 Size budget of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change must fit the routed release 1.0 block, whose utilisation is 53.0%
-(run record ``r05_closure``). One point of utilisation is 342 um2 of the core,
-about 1,500 cells of the block's average size. The cells are counted by part
+The change must fit the routed release 1.0 block. Utilisation counts cells,
+taps and macros over the core, and reads 53.0% on the core of 130.356 x
+262.710 um (34,246 um2) of run record ``r05_closure``. One point is therefore
+342 um2. The cells are counted by part
 before the RTL is written, from the ASAP7 cell areas (scan flop 0.365 um2,
 clock gate 0.262 um2, two-input gate 0.06 to 0.13 um2).
 
@@ -778,17 +798,19 @@ clock gate 0.262 um2, two-input gate 0.06 to 0.13 um2).
      - 
      - 240
      - 24
-   * - Repair and hold buffers of the new logic, about 10%
+   * - Clock buffers for the new sinks, and repair and hold buffers of the new
+       logic, about 15%
      - 
-     - 120
-     - 8
+     - 200
+     - 14
    * - Change in all
      - 448
-     - about 1,040
-     - about 266
+     - about 1,100
+     - about 272
 
-The change adds about 1,490 cells and 266 um2, or 0.8 points, so that the
-utilisation stays within a point of 53%. The select of the taken bits could
+The change adds about 1,550 cells and 272 um2, or 0.8 points, so that the
+utilisation stays within a point of 53%. The lane numbers of mode 1 need no
+new flops, because the core's copy of release 1.0 holds them. The select of the taken bits could
 instead borrow a crossbar output, but that would rebuild the 25 selects of
 that output in the routed block, so the change uses a select of its own. The table's 384 flops are fixed.
 Holding all 384 taken bits at once would add as much again, and so would 16
