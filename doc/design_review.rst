@@ -204,3 +204,183 @@ A test below is a run of the top-level testbench (``test=NAME``).
        range nearest the plan.
      - Accentor-ILV specification, Size budget, from the netlists of run
        records ``r04_signoff`` and ``r05_closure``
+
+Release 1.1
+-----------
+
+The plan's section on release 1.1 was reviewed before any design work by one
+pass that had no part in it and had only the requirements, the plan and the
+release 1.0 specification. Rows 22 to 27 are its findings, which the plan
+and the specification answer. Once the release 1.1 specification stood, a
+second pass with only the requirements, the plan and that specification
+worked bring-up, errors, requests that meet and budgets through it. Rows 28
+to 40 are its findings, and the specification was corrected for each before
+the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 38 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 22
+     - Lane numbers were looked up only after a table or mode write while
+       aligned. Standard traffic never aligns in mode 0, and after a core
+       reset alone the front ends stay locked, so writes made while not
+       aligned started no lookup and every attempt failed on stale numbers. A
+       relock with two host lanes' FEC lanes swapped kept the old numbers and
+       let misordered output through.
+     - serious
+     - Every attempt in mode 1 takes the unique bits anew and looks them up
+       before its first checked marker row. A change of ``CONTROL`` bit 2,
+       and a table write in mode 1, restart alignment in any state.
+     - ``TEST_22``
+   * - 23
+     - A bit error in the unique bytes of the one marker that was taken
+       stopped alignment for good: the held value matched no entry and
+       nothing took the bits again. At a bit error ratio of 1e-5 about one
+       bring-up in 260 would hang.
+     - serious
+     - The bits are taken in every attempt, so one bad marker costs one
+       attempt.
+     - ``TEST_23``
+   * - 24
+     - With the table, 384 held bits in the front ends, a 25-way bit selection
+       per sub-stream, parallel comparators and the crossing wires, the
+       change came to about 6,000 cells, three points of utilisation in the
+       frozen outline.
+     - serious
+     - The bits are taken in ``cclk`` from the rows after the re-slipped
+       marker row, at fixed places, with no shifter, no front-end change and
+       no new crossing. The cells are counted by part before the RTL.
+     - specification, Size budget of release 1.1; targets report of run
+       record ``r06_lane_id``
+   * - 25
+     - Loading the table in mode 1 passed through states with two equal
+       entries and set a false unknown-marker error.
+     - minor
+     - A table write in mode 1 restarts alignment, and a lookup cut short sets
+       no error. Software loads the table in mode 0 and then sets bit 2.
+     - ``TEST_25``
+   * - 26
+     - Counting every ``CONTROL`` write as a mode change would drop
+       ``line_valid`` on a bypass write, and a table write in mode 0 would
+       restart alignment needlessly.
+     - minor
+     - Only a change of bit 2 is a mode change, and a table write in mode 0
+       changes only the entry.
+     - the release 1.0 runs, unchanged, on the release 1.1 RTL and netlists
+       in mode 0, with a check in every access that they never use 0x10 to
+       0x1F or bit 2
+   * - 27
+     - A read of the new status while a lookup ran had no stated outcome.
+     - minor
+     - A busy bit, with results defined only while it is clear, and a row in
+       the interface manual's requests that meet.
+     - ``TEST_27``
+   * - 28
+     - The interface manual's table of requests that meet had lost a row
+       boundary, so it did not build, and the read of a table entry during a
+       lookup had two outcomes.
+     - serious
+     - The table builds again. A table read takes the entry select in the
+       cycle of its read header, with the usual response time, and the
+       lookup compares that entry again one cycle later.
+     - ``TEST_28``
+   * - 29
+     - The specification did not say where the looked-up numbers are held, so
+       a change from mode 1 back to mode 0 while the lanes stay locked had no
+       defined lane numbers.
+     - minor
+     - The core's copy of the lane numbers from release 1.0 holds them. In
+       mode 0 it follows the received numbers of a locked lane, also right
+       after the change.
+     - ``TEST_29``
+   * - 30
+     - The size budget gave a point of utilisation as "about 1,500 cells",
+       which its own figures did not give, and counted no clock buffers for
+       about 450 new sinks.
+     - serious
+     - The budget states that utilisation counts cells, taps and macros over
+       the core of 34,246 um2, so a point is 342 um2, and counts clock, repair
+       and hold buffers at 15%: 272 um2, 0.8 points.
+     - specification, Size budget of release 1.1; targets report of run
+       record ``r06_lane_id``
+   * - 31
+     - A loss of lock between the end of the lookup and alignment had no stated
+       outcome. Read literally, lanes swapped after the lookup would align on
+       the old numbers.
+     - serious
+     - As at every step, a loss of lock or a lane reset restarts the attempt
+       from step 1, and the next attempt looks up anew. A row in requests that
+       meet says so.
+     - ``TEST_31``
+   * - 32
+     - At 1,000 symbols and 43 ns of skew the lookup and the quiet count end
+       after the next marker, so the second re-slip lands a period later than
+       the specification said.
+     - minor
+     - The specification gives the condition (one extra period from about
+       1,300 symbols at 43 ns, two below) and the bring-up time from lock.
+     - ``TEST_32``
+   * - 33
+     - Read literally, the attempt also ran a lookup at the step 5 after the
+       second re-slip, and never aligned.
+     - minor
+     - The lookup runs only at the step 5 after the attempt's first re-slip.
+     - ``TEST_33``
+   * - 34
+     - Every lookup fills the held buffers and sets their overflow flags. If
+       the core counted the flag before the lanes acted on the second
+       re-slip request, no attempt in mode 1 could align.
+     - serious
+     - The core waits for every lane's acknowledgement of the re-slip request,
+       which comes after the flag is cleared, and for the flag's synchroniser,
+       before the checks of step 4.
+     - ``TEST_34``
+   * - 35
+     - The lookup's length had no bound once register reads of the table
+       met it.
+     - minor
+     - At most 400 cycles, and one more for each table read that meets the
+       lookup.
+     - ``TEST_35``
+   * - 36
+     - A restart in the cycle in which a lookup ends had no stated outcome.
+     - minor
+     - The restart wins and no unknown-marker error is set.
+     - ``TEST_36``
+   * - 37
+     - The values of ``LANE_NUMBERS`` after a lookup cut short, of the valid
+       bits in mode 0, and of reads in the cycle a bit changes were not given.
+     - minor
+     - Not defined after a cut-short lookup; valid bits read 0 in mode 0;
+       the order is free in the cycle a bit changes; the two halves come
+       from one lookup when the status reads the same before and after.
+     - ``TEST_37``
+   * - 38
+     - One ``CONTROL`` write that changes bit 2 and bit 0 while aligned had
+       two outcomes.
+     - minor
+     - The mode change acts and alignment restarts; the bypass bit is taken as
+       written.
+     - ``TEST_38``
+   * - 39
+     - Peeks at rows ``r + 2`` and ``r + 3`` must not move the read pointer that
+       the write side sees, or a full buffer could overwrite the rows being
+       taken. Bring-up time was given only as a difference from mode 0.
+     - minor
+     - The specification states that the pointer stays at row ``r``, and gives
+       bring-up times from lock in both modes.
+     - ``TEST_39``
+   * - 40
+     - In release 1.0, ``CONTROL`` bit 2 and addresses 0x0D and 0x10 to 0x1F
+       were unmapped. The release 1.0 runs pass unchanged only if they never
+       use them.
+     - minor
+     - Every register access of the bench checks that a release 1.0 run
+       never uses them.
+     - every release 1.0 run (row 26)

@@ -648,9 +648,10 @@ registers, and the ``ERRORS`` and status bits that release 1.1 adds.
 
 The core keeps its own copy of the sixteen lane numbers, the 64 ``cclk`` flops
 of release 1.0 that feed the lane-order check and ``LANE_NUMBERS``. In mode 0
-the copy of a host lane follows the numbers that the lane received while its
-synchronised locked bit is set, also right after a change from mode 1 while
-the lanes stay locked. In mode 1 the lookup writes it.
+the copy of a host lane takes the numbers that the lane received when its
+synchronised locked bit rises, as in release 1.0, and again at a change to
+mode 0 while the bit is set, so that the received numbers stand right after a
+change from mode 1. In mode 1 the lookup writes it.
 
 Only a ``CONTROL`` write that changes bit 2 is a mode change. It restarts
 alignment without an error, in any state, as a lane-map write does. A table
@@ -688,10 +689,11 @@ least 4 rows, does not yet align. It runs a lookup first:
 #. The number of sub-stream ``n`` is the index of the one equal entry, and its
    valid bit is set. With no equal entry, or with two or more, the valid bit
    stays clear and the number is 0.
-#. After sub-stream 15 the busy bit is cleared. The lookup takes at most 400
-   ``cclk`` cycles, and one cycle more for each ``UNIQUE_MARKER`` read that
-   meets it, because a register read takes the entry select in the cycle of
-   its read header.
+#. After sub-stream 15 the busy bit is cleared. The lookup takes 368 ``cclk``
+   cycles, 23 a sub-stream (two row reads, two cycles to take the bits, 16
+   compares and two to count and write the result), and one cycle more for
+   each ``UNIQUE_MARKER`` read that meets a compare, because a register read
+   takes the entry select in the cycle of its read header.
 
 If every sub-stream is valid, the buffers return to following their write
 pointers and the attempt goes on from the quiet-row count of step 2: 64 rows
