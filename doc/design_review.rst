@@ -237,7 +237,7 @@ the RTL was written.
      - Every attempt in mode 1 takes the unique bits anew and looks them up
        before its first checked marker row. A change of ``CONTROL`` bit 2,
        and a table write in mode 1, restart alignment in any state.
-     - ``TEST_22``
+     - ``table_traffic``, ``lane_swap``, ``table_resets``
    * - 23
      - A bit error in the unique bytes of the one marker that was taken
        stopped alignment for good: the held value matched no entry and
@@ -246,7 +246,7 @@ the RTL was written.
      - serious
      - The bits are taken in every attempt, so one bad marker costs one
        attempt.
-     - ``TEST_23``
+     - ``unique_error``
    * - 24
      - With the table, 384 held bits in the front ends, a 25-way bit selection
        per sub-stream, parallel comparators and the crossing wires, the
@@ -264,7 +264,7 @@ the RTL was written.
      - minor
      - A table write in mode 1 restarts alignment, and a lookup cut short sets
        no error. Software loads the table in mode 0 and then sets bit 2.
-     - ``TEST_25``
+     - ``entry_swap``, ``bad_table``
    * - 26
      - Counting every ``CONTROL`` write as a mode change would drop
        ``line_valid`` on a bypass write, and a table write in mode 0 would
@@ -272,15 +272,15 @@ the RTL was written.
      - minor
      - Only a change of bit 2 is a mode change, and a table write in mode 0
        changes only the entry.
-     - the release 1.0 runs, unchanged, on the release 1.1 RTL and netlists
-       in mode 0, with a check in every access that they never use 0x10 to
-       0x1F or bit 2
+     - the release 1.0 runs on the release 1.1 RTL and netlists in mode 0,
+       with a check in every access that they never use 0x0D, 0x10 to 0x1F or
+       bit 2 (the ``config`` run with two addresses moved, row 40)
    * - 27
      - A read of the new status while a lookup ran had no stated outcome.
      - minor
      - A busy bit, with results defined only while it is clear, and a row in
        the interface manual's requests that meet.
-     - ``TEST_27``
+     - ``table_traffic``
    * - 28
      - The interface manual's table of requests that meet had lost a row
        boundary, so it did not build, and the read of a table entry during a
@@ -289,7 +289,7 @@ the RTL was written.
      - The table builds again. A table read takes the entry select in the
        cycle of its read header, with the usual response time, and the
        lookup compares that entry again one cycle later.
-     - ``TEST_28``
+     - ``table_traffic``
    * - 29
      - The specification did not say where the looked-up numbers are held, so
        a change from mode 1 back to mode 0 while the lanes stay locked had no
@@ -298,7 +298,7 @@ the RTL was written.
      - The core's copy of the lane numbers from release 1.0 holds them. In
        mode 0 it follows the received numbers of a locked lane, also right
        after the change.
-     - ``TEST_29``
+     - ``table_traffic``, ``modes``
    * - 30
      - The size budget gave a point of utilisation as "about 1,500 cells",
        which its own figures did not give, and counted no clock buffers for
@@ -317,7 +317,7 @@ the RTL was written.
      - As at every step, a loss of lock or a lane reset restarts the attempt
        from step 1, and the next attempt looks up anew. A row in requests that
        meet says so.
-     - ``TEST_31``
+     - ``lane_swap``
    * - 32
      - At 1,000 symbols and 43 ns of skew the lookup and the quiet count end
        after the next marker, so the second re-slip lands a period later than
@@ -325,13 +325,13 @@ the RTL was written.
      - minor
      - The specification gives the condition (one extra period from about
        1,300 symbols at 43 ns, two below) and the bring-up time from lock.
-     - ``TEST_32``
+     - ``modes``
    * - 33
      - Read literally, the attempt also ran a lookup at the step 5 after the
        second re-slip, and never aligned.
      - minor
      - The lookup runs only at the step 5 after the attempt's first re-slip.
-     - ``TEST_33``
+     - ``table_traffic``
    * - 34
      - Every lookup fills the held buffers and sets their overflow flags. If
        the core counted the flag before the lanes acted on the second
@@ -340,19 +340,21 @@ the RTL was written.
      - The core waits for every lane's acknowledgement of the re-slip request,
        which comes after the flag is cleared, and for the flag's synchroniser,
        before the checks of step 4.
-     - ``TEST_34``
+     - ``table_traffic``
    * - 35
      - The lookup's length had no bound once register reads of the table
        met it.
      - minor
-     - At most 400 cycles, and one more for each table read that meets the
-       lookup.
-     - ``TEST_35``
+     - The lookup takes 368 cycles, 23 a sub-stream, and one more for each
+       table read that meets a compare.
+     - ``table_traffic``
    * - 36
      - A restart in the cycle in which a lookup ends had no stated outcome.
      - minor
      - The restart wins and no unknown-marker error is set.
-     - ``TEST_36``
+     - not tested: no sequence at the ports places a write on the lookup's
+       last cycle; the state machine gives a stop priority over the lookup's
+       end
    * - 37
      - The values of ``LANE_NUMBERS`` after a lookup cut short, of the valid
        bits in mode 0, and of reads in the cycle a bit changes were not given.
@@ -360,14 +362,14 @@ the RTL was written.
      - Not defined after a cut-short lookup; valid bits read 0 in mode 0;
        the order is free in the cycle a bit changes; the two halves come
        from one lookup when the status reads the same before and after.
-     - ``TEST_37``
+     - ``modes``, ``bad_table``, ``table_traffic``
    * - 38
      - One ``CONTROL`` write that changes bit 2 and bit 0 while aligned had
        two outcomes.
      - minor
      - The mode change acts and alignment restarts; the bypass bit is taken as
        written.
-     - ``TEST_38``
+     - ``modes``
    * - 39
      - Peeks at rows ``r + 2`` and ``r + 3`` must not move the read pointer that
        the write side sees, or a full buffer could overwrite the rows being
@@ -375,12 +377,15 @@ the RTL was written.
      - minor
      - The specification states that the pointer stays at row ``r``, and gives
        bring-up times from lock in both modes.
-     - ``TEST_39``
+     - ``modes``, ``table_traffic``
    * - 40
      - In release 1.0, ``CONTROL`` bit 2 and addresses 0x0D and 0x10 to 0x1F
        were unmapped. The release 1.0 runs pass unchanged only if they never
        use them.
      - minor
      - Every register access of the bench checks that a release 1.0 run
-       never uses them.
+       never uses them. The check showed that the ``config`` run wrote and
+       read 0x0D and 0x10 as unmapped addresses. Its copy in the release 1.1
+       bench uses 0x0E and 0x20, which are unmapped in both releases; the
+       unchanged run fails on release 1.1 at exactly those reads.
      - every release 1.0 run (row 26)
