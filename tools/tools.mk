@@ -27,6 +27,11 @@ ROUTER_EXE := $(shell command -v laypnr)
 ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 # the ECO's hold repair keeps nothing in hand at ends that already meet hold
 FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE) ECO_HOLD_OPTIONS=-hold_missed_only
+# the lane identification ECO moves no placed cell in its repair, and sets the repair's price of area
+LANE_ID_TOOL_VARS = LANE_ID_REPAIR_OPTIONS="-skip_cell_moves -skip_placing_again" \
+	LANE_ID_REPAIR_HOOK=$(abspath tools/lane_id_repair.tcl)
+# the release's ECO stage on the routed lane identification layout pads only ends below the ECO's hold margin
+LANE_ID_ROUTED_REPAIR_VARS = ECO_HOLD_OPTIONS="-hold_missed_only -hold_margin $(LANE_ID_HOLD_MARGIN)"
 
 # simulator: four states, or a verilated build
 SIMULATE := poppy sim
@@ -40,3 +45,13 @@ VERILATE_BENCH = $(VERILATE) --binary --timing --timescale 1ns/1fs -Wno-fatal -W
 # simulator runs of a file list: list, top module, seed, plusargs
 SIMULATE_LIST = $(SIMULATE) -f $(1) --top $(2) --seed $(3) $(4)
 SIMULATE_GATE_LIST = $(SIMULATE_GATES) -f $(1) --top $(2) --seed $(3) $(4)
+
+# synthesis for the ECO: folder, sources, and the choices file of an earlier run, which
+# builds every operator that did not change as that run did (empty for a run without one)
+define SYNTHESIZE_LIKE
+SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIKE=$(3) $(SYNTHESIS_TOOL) --run-record $(1)/run.json \
+	tools/eco_synth.tcl $(1) $(DESIGN) $(SYNTH_SDC) $(2) \
+	> $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+grep -E '^(Warning|Note: \[FLOW-04[0-2]|Note: \[FLOW-063)' $(1)/synth.log || true
+cat $(1)/vt_share.txt
+endef
