@@ -374,16 +374,147 @@ buffer-census:
 	cat $(CENSUS_DIR)/census.txt
 
 # the whole sign-off: layout to GDS with the ECO stage, the views, the sign-off command, the own checks,
-# then the scan-enable and buffer reports and the hand-off folder
-.PHONY: signoff own-checks
+# then the scan-enable and buffer reports and the hand-off folder; then release 1.1, whose layout is
+# built from the 1.0 database while the 1.0 sign-off runs, with its own sign-off, checks and hand-off.
+# Each part runs to its end, and the target fails if any did.
+.PHONY: signoff signoff-release signoff-lane-id own-checks
 
 signoff: eco views
+	mkdir -p $(LANE_ID_DIR)
+	status=0; \
+	$(MAKE) eco-layout > $(LANE_ID_DIR)/layout.log 2>&1 & layout=$$!; \
+	$(MAKE) signoff-release || status=1; \
+	wait $$layout || { tail -n 30 $(LANE_ID_DIR)/layout.log; exit 1; }; \
+	$(MAKE) signoff-lane-id || status=1; \
+	exit $$status
+
+signoff-release:
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) own-checks
 	$(MAKE) scan-enable buffer-census handoff
+
+signoff-lane-id: $(LANE_ID_FINAL_DEF)
+	signoff run signoff/$(DESIGN)_lane_id.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_lane_id
+	$(MAKE) eco-checks eco-handoff
 
 own-checks:
 	$(MAKE) reset-sim
 	$(MAKE) scan-sim NETLIST=$(FINAL_DIR)/$(DESIGN).v
 	$(MAKE) targets TARGETS_DB=$(FINAL_DIR)/$(DESIGN).odb TARGETS_SPEF_slow=$(FINAL_DIR)/$(DESIGN).spef \
 		TARGETS_SPEF_fast=$(FINAL_DIR)/$(DESIGN).spef
+
+# release 1.1 as an ECO on the routed 1.0 database: the patches of eco/ on a copy of the sources,
+# synthesis of that copy, and a layout stage that starts from the final 1.0 database
+LANE_ID_DIR := $(BUILD)/eco
+LANE_ID_SOURCE := $(LANE_ID_DIR)/src
+LANE_ID_PATCHES ?= $(sort $(wildcard eco/*.patch))
+LANE_ID_RTL_FILES := $(addprefix $(LANE_ID_SOURCE)/,$(RTL_FILES))
+LANE_ID_APPLIED := $(LANE_ID_SOURCE)/patches.txt
+LANE_ID_REFERENCE_DIR := $(LANE_ID_DIR)/synth_1_0
+LANE_ID_CHOICES := $(LANE_ID_REFERENCE_DIR)/choices.txt
+LANE_ID_SYNTH_DIR := $(LANE_ID_DIR)/synth
+LANE_ID_NETLIST := $(LANE_ID_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: eco-rtl eco-synth
+
+eco-rtl: $(LANE_ID_APPLIED)
+
+# patch fails on any hunk that needs fuzz, so a patch that no longer fits stops the build
+$(LANE_ID_APPLIED): $(LANE_ID_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tests/reset_tb.sv tests/scan_tb.sv
+	test -n "$(LANE_ID_PATCHES)" || { echo "eco-rtl: no patch in eco/"; exit 1; }
+	rm -rf $(LANE_ID_SOURCE)
+	mkdir -p $(LANE_ID_SOURCE)
+	cp -r rtl tb models tests $(LANE_ID_SOURCE)/
+	for patch in $(LANE_ID_PATCHES); do \
+		patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(LANE_ID_SOURCE) < $$patch || exit 1; \
+		echo $$patch >> $@.partial; \
+	done
+	mv $@.partial $@
+
+# the 1.0 sources again, for the choices of their synthesis; the netlist must be the release's
+$(LANE_ID_CHOICES): $(SYNTH_NETLIST) tools/eco_synth.tcl
+	rm -rf $(LANE_ID_REFERENCE_DIR)
+	mkdir -p $(LANE_ID_REFERENCE_DIR)
+	$(call SYNTHESIZE_LIKE,$(LANE_ID_REFERENCE_DIR),$(RTL_FILES),)
+	cmp $(LANE_ID_REFERENCE_DIR)/$(DESIGN).v $(SYNTH_NETLIST) \
+		|| { echo "eco-synth: the 1.0 sources no longer give the release netlist"; exit 1; }
+
+eco-synth: $(LANE_ID_NETLIST)
+
+$(LANE_ID_NETLIST): $(LANE_ID_APPLIED) $(LANE_ID_CHOICES) $(SYNTH_SDC)
+	rm -rf $(LANE_ID_SYNTH_DIR)
+	mkdir -p $(LANE_ID_SYNTH_DIR)
+	$(call SYNTHESIZE_LIKE,$(LANE_ID_SYNTH_DIR),$(LANE_ID_RTL_FILES),$(LANE_ID_CHOICES))
+
+# endpoints whose logic changed, and the cells and connections that bring the new logic into the layout
+LANE_ID_EDITS := $(LANE_ID_DIR)/edits.txt
+
+$(LANE_ID_EDITS): $(SYNTH_NETLIST) $(LANE_ID_NETLIST) $(FINAL_DEF) flow/eco_changes.py
+	python3 flow/eco_changes.py --old $(SYNTH_NETLIST) --new $(LANE_ID_NETLIST) \
+		--layout $(FINAL_DIR)/$(DESIGN).v --prefix lane_id_ \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) --edits $@.partial \
+		> $(LANE_ID_DIR)/changes.log
+	head -n 1 $(LANE_ID_DIR)/changes.log
+	mv $@.partial $@
+
+# the edits on the final 1.0 database, under a flow variant of their own, to a routed and filled layout;
+# the release's own ECO stage then repairs what the route left, on extracted parasitics
+LANE_ID_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/lane_id
+LANE_ID_LOG := $(FLOW_DIR)/logs/asap7/$(DESIGN)/lane_id/7_lane_id.log
+LANE_ID_FINAL_DIR := $(LANE_ID_DIR)/final
+LANE_ID_FINAL_DEF := $(LANE_ID_FINAL_DIR)/$(DESIGN).def
+# setup slack kept in hand before the route, since the new wires have only estimates there
+LANE_ID_SETUP_MARGIN := 30
+# sign-off read hold 3 ps below the flow's own figure at a port end of the first layout
+LANE_ID_HOLD_MARGIN := 5
+# the table's gated flops were clocked 26 ps later after the route than their estimate
+LANE_ID_CLOCK_LEAD := 30
+
+.PHONY: eco-layout
+
+eco-layout: $(LANE_ID_FINAL_DEF)
+
+$(LANE_ID_FINAL_DEF): $(FINAL_DEF) $(LANE_ID_EDITS) flow/lane_id_eco.tcl flow/scan_nets.tcl
+	rm -rf $(LANE_ID_RESULTS) $(LANE_ID_FINAL_DIR)
+	mkdir -p $(LANE_ID_RESULTS) $(LANE_ID_FINAL_DIR)
+	for kind in odb sdc spef; do \
+		cp $(FINAL_DIR)/$(DESIGN).$$kind $(LANE_ID_RESULTS)/6_final.$$kind; \
+	done
+	$(RUN_FLOW) $(LANE_ID_TOOL_VARS) FLOW_VARIANT=lane_id LANE_ID_EDITS=$(abspath $(LANE_ID_EDITS)) \
+		LANE_ID_SETUP_MARGIN=$(LANE_ID_SETUP_MARGIN) LANE_ID_HOLD_MARGIN=$(LANE_ID_HOLD_MARGIN) \
+		LANE_ID_CLOCK_LEAD=$(LANE_ID_CLOCK_LEAD) run RUN_SCRIPT=$(abspath flow/lane_id_eco.tcl) RUN_LOG_NAME_STEM=7_lane_id
+	$(RUN_FLOW) FLOW_VARIANT=lane_id do-6_report
+	$(RUN_FLOW) $(LANE_ID_ROUTED_REPAIR_VARS) FLOW_VARIANT=lane_id run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+		RUN_LOG_NAME_STEM=8_lane_id_repair
+	$(RUN_FLOW) FLOW_VARIANT=lane_id do-6_report do-gds
+	for kind in odb def gds v spef; do \
+		cp $(LANE_ID_RESULTS)/6_final.$$kind $(LANE_ID_FINAL_DIR)/$(DESIGN).$$kind; \
+	done
+	cp $(LANE_ID_RESULTS)/6_1_fill.sdc $(LANE_ID_FINAL_DIR)/$(DESIGN).sdc
+	PICTURE_DEF=$(LANE_ID_FINAL_DEF) PICTURE_FILE=$(LANE_ID_FINAL_DIR)/$(DESIGN).png $(PICTURE) flow/place_picture.tcl
+	PICTURE_DEF=$(LANE_ID_FINAL_DEF) PICTURE_CELLS=$(LANE_ID_RESULTS)/lane_id_added.txt \
+		PICTURE_FILE=$(LANE_ID_FINAL_DIR)/$(DESIGN)_added.png $(PICTURE) flow/lane_id_picture.tcl
+
+# own checks on the ECO: reset simulation of the patched sources, scan shift through every chain of
+# the routed netlist, the layout targets, and the hand-off views, each in a folder of its own
+.PHONY: eco-checks eco-reset-sim eco-scan-sim eco-targets eco-handoff
+
+LANE_ID_OWN_DIRS = TARGETS_DIR=$(LANE_ID_DIR)/targets VIEWS_DIR=$(LANE_ID_DIR)/views HANDOFF_DIR=$(LANE_ID_DIR)/handoff
+
+eco-checks: eco-reset-sim eco-scan-sim eco-targets
+
+eco-reset-sim: $(LANE_ID_APPLIED)
+	$(MAKE) reset-sim RTL_FILES="$(LANE_ID_RTL_FILES)" RESET_SIM_DIR=$(LANE_ID_DIR)/reset_sim
+
+# the chain lengths come from the ECO's own log, which reports every chain after the new flops joined
+eco-scan-sim: $(LANE_ID_FINAL_DEF)
+	$(MAKE) scan-sim NETLIST=$(LANE_ID_FINAL_DIR)/$(DESIGN).v SCAN_REPORT=$(LANE_ID_LOG) \
+		SCAN_SIM_DIR=$(LANE_ID_DIR)/scan_sim
+
+eco-targets: $(LANE_ID_FINAL_DEF)
+	$(MAKE) targets $(LANE_ID_OWN_DIRS) TARGETS_DB=$(LANE_ID_FINAL_DIR)/$(DESIGN).odb \
+		TARGETS_SPEF_slow=$(LANE_ID_FINAL_DIR)/$(DESIGN).spef TARGETS_SPEF_fast=$(LANE_ID_FINAL_DIR)/$(DESIGN).spef
+
+# the ECO's final folder stands in for the release's, which the rule of the release must not rebuild
+eco-handoff: $(LANE_ID_FINAL_DEF)
+	$(MAKE) -o $(LANE_ID_FINAL_DEF) handoff $(LANE_ID_OWN_DIRS) FINAL_DIR=$(LANE_ID_FINAL_DIR)
