@@ -23,22 +23,45 @@ step() {
 }
 
 verdict() {
-    local out="$1"
-    shift
-    signoff run signoff/accentor_ilv.toml -j 8 "$@" | tee "$out"
+    local config="$1"
+    local out="$2"
+    shift 2
+    signoff run "$config" "$@" | tee "$out"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     tail -n 1 "$out" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# release 1.1: the function checks of the patched copy, beside those of 1.0
+lane_id_function() {
+    make eco-rtl > build/ci/lane_id_sources.txt 2>&1 || { tail -n 20 build/ci/lane_id_sources.txt; return 1; }
+    verdict signoff/accentor_ilv_lane_id.toml build/ci/lane_id_function.txt -j 6 \
+        --only lock,design,bench,coverage,mutants --out build/signoff/lane_id_function
+}
+
 mkdir -p build/ci
 
-step function verdict build/ci/function.txt --only lock,design,bench,coverage,mutants
+( step lane_id_function lane_id_function > build/ci/lane_id_step.txt 2>&1
+  grep -q '^=== lane_id_function passed' build/ci/lane_id_step.txt ) &
+lane_id_job=$!
+
+step function verdict signoff/accentor_ilv.toml build/ci/function.txt -j 8 --only lock,design,bench,coverage,mutants
 step synthesis make synth
 step placement make place-ci
 step equivalence make equivalence
-step early verdict build/ci/early.txt --early build/flow/place/accentor_ilv.def
+step early verdict signoff/accentor_ilv.toml build/ci/early.txt -j 8 --early build/flow/place/accentor_ilv.def
 step floorplan make floorplan-check
+
+# the release 1.1 function checks ran in the background
+wait "$lane_id_job"
+lane_id_status=$?
+cat build/ci/lane_id_step.txt
+if [ "$lane_id_status" -eq 0 ]; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+    failures="$failures lane_id_function"
+fi
 
 echo "failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
