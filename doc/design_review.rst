@@ -386,6 +386,8 @@ the RTL was written.
      - Every register access of the bench checks that a release 1.0 run
        never uses them. The check showed that the ``config`` run wrote and
        read 0x0D and 0x10 as unmapped addresses. Its copy in the release 1.1
-       bench uses 0x0E and 0x20, which are unmapped in both releases; the
-       unchanged run fails on release 1.1 at exactly those reads.
+       bench uses 0x0E and 0x20, which are unmapped in both releases. The
+       unchanged run fails on release 1.1 at one check, its read of 0x10,
+       which returns the 24 bits written (0x00FFFFFF); its read of 0x0D
+       returns 0 in mode 0 and passes.
      - every release 1.0 run (row 26)
