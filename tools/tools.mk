@@ -31,7 +31,7 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE) ECO_HOLD_OPTIONS=-hold_missed_only
 LANE_ID_TOOL_VARS = LANE_ID_REPAIR_OPTIONS="-skip_cell_moves -skip_placing_again" \
 	LANE_ID_REPAIR_HOOK=$(abspath tools/lane_id_repair.tcl)
 # the release's ECO stage on the routed lane identification layout pads only ends below the ECO's hold margin
-LANE_ID_ROUTED_REPAIR_VARS = ECO_HOLD_OPTIONS="-hold_missed_only -hold_margin $(LANE_ID_HOLD_MARGIN)"
+LANE_ID_ROUTED_REPAIR_VARS = ECO_HOLD_OPTIONS="-hold_missed_only -hold_margin $(LANE_ID_ROUTED_HOLD_MARGIN)"
 
 # simulator: four states, or a verilated build
 SIMULATE := poppy sim
