@@ -465,10 +465,15 @@ LANE_ID_FINAL_DIR := $(LANE_ID_DIR)/final
 LANE_ID_FINAL_DEF := $(LANE_ID_FINAL_DIR)/$(DESIGN).def
 # setup slack kept in hand before the route, since the new wires have only estimates there
 LANE_ID_SETUP_MARGIN := 30
-# sign-off read hold 3 ps below the flow's own figure at a port end of the first layout
-LANE_ID_HOLD_MARGIN := 5
-# the table's gated flops were clocked 26 ps later after the route than their estimate
-LANE_ID_CLOCK_LEAD := 30
+# hold slack kept in hand before the route; 5 ps there crowded the new logic's centre until the
+# router left 268 violations
+LANE_ID_HOLD_MARGIN := 0
+# sign-off read hold 3 ps below the flow's own figure at a port end, so the repair after the route
+# keeps this much in hand at the ends that it pads
+LANE_ID_ROUTED_HOLD_MARGIN := 5
+# clock lead of the table's gated flops on the latest register of the release; a lead of 30 ps moved
+# most table gates up to a root net, 60 ps early, and crowded the centre as well
+LANE_ID_CLOCK_LEAD := 0
 
 .PHONY: eco-layout
 

@@ -12,6 +12,32 @@ and the floorplan in Accentor-ILV floorplan and clocking. The measured figures
 below come from the routed block of run record ``r05_closure`` unless another
 run is named.
 
+Release 1.1
+-----------
+
+Release 1.1 adds lane identification by the unique marker bytes (Accentor-ILV
+specification, Release 1.1) as a functional ECO on the routed release 1.0
+database. For the top it changes the following:
+
+* No port, pin, pin order or outline changes. The LEF of release 1.1 equals
+  that of release 1.0 but for its name, and the top keeps its floorplan and
+  wiring.
+* Software must load ``UNIQUE_MARKER_0`` to ``UNIQUE_MARKER_15`` in mode 0 and
+  only then set ``CONTROL`` bit 2. A table write in mode 1 restarts alignment.
+  With bit 2 clear, the block behaves as release 1.0.
+* In mode 1 bring-up takes one marker period longer (about 105 us at the
+  default spacing), and a marker with a bit error in its unique bytes costs one
+  attempt.
+* The timing views, the SPEF and the netlist change: the new logic is all on
+  ``cclk``, and the release 1.0 cells on the port paths keep their places.
+  The figures of release 1.1 below name run record ``r06_lane_id``.
+* The core scan chains 8 to 15 grow by the new flops, so a top that shifts
+  them needs the new lengths; the lane-clock chains are unchanged.
+
+``make signoff`` builds release 1.0 and then release 1.1, and ``make
+eco-handoff`` writes the views of the ECO database into
+``build/eco/handoff/``, with the same files and manifest as release 1.0.
+
 Hand-off views
 --------------
 

@@ -653,8 +653,8 @@ utl::report [format "scan chains: %d flops in %d chains, longest %d, %.1f%% over
 
 # gated clocks of the new logic: each gate drives two dozen flops, unlike the release's gates, which
 # the tree builder gave a subtree of their own, so it takes the kit's strongest plain gate and moves
-# up the core tree one level at a time until its flops are clocked a lead ahead of the latest register
-# of the release, because their routed clock came out about 26 ps later than this estimate
+# up the core tree one level at a time until its flops are clocked no later than the latest register
+# of the release less a lead; one level moves them by about 60 ps
 set latest 0
 foreach pin [all_registers -clock cclk -clock_pins] {
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
