@@ -393,9 +393,6 @@ signoff-release:
 	$(MAKE) own-checks
 	$(MAKE) scan-enable buffer-census handoff
 
-signoff-lane-id: $(LANE_ID_FINAL_DEF)
-	signoff run signoff/$(DESIGN)_lane_id.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_lane_id
-	$(MAKE) eco-checks eco-handoff
 
 own-checks:
 	$(MAKE) reset-sim
@@ -523,3 +520,8 @@ eco-targets: $(LANE_ID_FINAL_DEF)
 # the ECO's final folder stands in for the release's, which the rule of the release must not rebuild
 eco-handoff: $(LANE_ID_FINAL_DEF)
 	$(MAKE) -o $(LANE_ID_FINAL_DEF) handoff $(LANE_ID_OWN_DIRS) FINAL_DIR=$(LANE_ID_FINAL_DIR)
+
+# the sign-off of release 1.1 and its own checks, once its layout stands
+signoff-lane-id: $(LANE_ID_FINAL_DEF)
+	signoff run signoff/$(DESIGN)_lane_id.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_lane_id
+	$(MAKE) eco-checks eco-handoff
