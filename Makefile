@@ -471,6 +471,10 @@ LANE_ID_ROUTED_HOLD_MARGIN := 5
 # clock lead of the table's gated flops on the latest register of the release; a lead of 30 ps moved
 # most table gates up to a root net, 60 ps early, and crowded the centre as well
 LANE_ID_CLOCK_LEAD := 0
+# share of each 10 um bin that old and new cells may fill when the new cells get their first places;
+# at 0.65 the new logic's centre (75 to 80 um, 125 to 135 um) kept 150 to 270 router violations,
+# at 0.5 the first detailed route ended clean
+LANE_ID_DENSITY := 0.5
 
 .PHONY: eco-layout
 
@@ -484,7 +488,7 @@ $(LANE_ID_FINAL_DEF): $(FINAL_DEF) $(LANE_ID_EDITS) flow/lane_id_eco.tcl flow/sc
 	done
 	$(RUN_FLOW) $(LANE_ID_TOOL_VARS) FLOW_VARIANT=lane_id LANE_ID_EDITS=$(abspath $(LANE_ID_EDITS)) \
 		LANE_ID_SETUP_MARGIN=$(LANE_ID_SETUP_MARGIN) LANE_ID_HOLD_MARGIN=$(LANE_ID_HOLD_MARGIN) \
-		LANE_ID_CLOCK_LEAD=$(LANE_ID_CLOCK_LEAD) run RUN_SCRIPT=$(abspath flow/lane_id_eco.tcl) RUN_LOG_NAME_STEM=7_lane_id
+		LANE_ID_CLOCK_LEAD=$(LANE_ID_CLOCK_LEAD) LANE_ID_DENSITY=$(LANE_ID_DENSITY) run RUN_SCRIPT=$(abspath flow/lane_id_eco.tcl) RUN_LOG_NAME_STEM=7_lane_id
 	$(RUN_FLOW) FLOW_VARIANT=lane_id do-6_report
 	$(RUN_FLOW) $(LANE_ID_ROUTED_REPAIR_VARS) FLOW_VARIANT=lane_id run RUN_SCRIPT=$(abspath flow/eco.tcl) \
 		RUN_LOG_NAME_STEM=8_lane_id_repair

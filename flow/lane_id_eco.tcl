@@ -333,7 +333,7 @@ for {set round 0} {$round < 8} {incr round} {
 # square bins of the core, each filled to at most the ECO's density by old and new cells together,
 # so that the new cells spread around their places rather than crowd the nearest free sites
 set bin_side [expr {10 * $dbu}]
-set density 0.65
+set density $::env(LANE_ID_DENSITY)
 set columns [expr {([$core xMax] - [$core xMin]) / $bin_side + 1}]
 set rows [expr {([$core yMax] - [$core yMin]) / $bin_side + 1}]
 set room {}
