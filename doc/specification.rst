@@ -812,10 +812,20 @@ clock gate 0.262 um2, two-input gate 0.06 to 0.13 um2).
 
 The change adds about 1,550 cells and 272 um2, or 0.8 points, so that the
 utilisation stays within a point of 53%. The lane numbers of mode 1 need no
-new flops, because the core's copy of release 1.0 holds them. The select of the taken bits could
-instead borrow a crossbar output, but that would rebuild the 25 selects of
-that output in the routed block, so the change uses a select of its own. The table's 384 flops are fixed.
-Holding all 384 taken bits at once would add as much again, and so would 16
-comparators in parallel, so the bits of one sub-stream are held at a time and
-compared with one entry a cycle. Run record ``r06_lane_id`` sets the
-synthesised and routed counts beside these.
+new flops, because the core's copy of release 1.0 holds them. The table's 384
+flops are fixed. Holding all 384 taken bits at once would add as much again,
+and so would 16 comparators in parallel, so the bits of one sub-stream are
+held at a time and compared with one entry a cycle. The select of the taken
+bits could instead borrow a crossbar output, but that would rebuild the 25
+selects of that output in the routed block, so the change uses a select of
+its own.
+
+Synthesis of the patched RTL gives 56,818 cells, 14,817 registers and
+16,336 um2 against release 1.0's 55,525 cells, 14,365 registers and
+16,097 um2: 1,293 cells, 452 flops and 239 um2 more, within the budget. The
+452 flops are the 448 of the table above and four single-bit registers
+(restart pulse, table select, unknown-marker bit and the second half of the
+comparison). The ECO stage brings 1,783 new cells of that netlist into the
+routed block, 452 flops and 16 clock gates among them, and sweeps 419 cells
+of the release 1.0 logic that the change replaced. Run record
+``r06_lane_id`` gives the routed counts and the utilisation.
