@@ -171,13 +171,13 @@ except = [
     "_058810_", "_058813_", "_059522_", "_059690_", "_059691_", "_075788_", "_075794_", "_075795_",
     "_075796_", "_085285_", "_085314_", "_086206_", "_086214_", "_086499_", "_086695_", "_089527_",
     "_093455_", "_093456_", "hold24957", "input78", "rebuffer23306", "remap23339", "remap23356",
-    "remap23376", "remap23533", "u_buffer1.fetch_pointer?3?$_DFF_P_",
+    "remap23376", "remap23533", "u_buffer1.fetch_pointer[3]*",
     "u_config.expect_data$_DFFE_PP_", "u_config.request_taken$_SDFF_PP0_",
-    "u_config.request_word?15?$_DFF_P_", "u_config.request_word?16?$_DFF_P_",
-    "u_config.request_word?24?$_DFF_P_", "u_config.request_word?4?$_DFF_P_",
-    "u_config.request_word?5?$_DFF_P_", "u_config.request_word?6?$_DFF_P_",
-    "u_config.request_word?7?$_DFF_P_", "u_config.write_address?7?$_DFFE_PP_",
-    "u_deskew.state?1?$_DFF_P_"]
+    "u_config.request_word[15]*", "u_config.request_word[16]*",
+    "u_config.request_word[24]*", "u_config.request_word[4]*",
+    "u_config.request_word[5]*", "u_config.request_word[6]*",
+    "u_config.request_word[7]*", "u_config.write_address[7]*",
+    "u_deskew.state[1]*"]
 reason = "the table, its clock gates and the lookup registers of release 1.1 are new sinks of the core clock tree, the numbered cells are the release's logic that the change replaced, as the ECO stage lists them in lane_id_removed.txt, and the last 37 are release cells that the ECO's repair sized up or that the legaliser then pushed aside, by at most 2.5 um"
 
 # the specification's size budget: about 1,550 cells added to the block, net of the cells the change replaced
