@@ -500,6 +500,8 @@ $(LANE_ID_FINAL_DEF): $(FINAL_DEF) $(LANE_ID_EDITS) flow/lane_id_eco.tcl flow/sc
 	PICTURE_DEF=$(LANE_ID_FINAL_DEF) PICTURE_FILE=$(LANE_ID_FINAL_DIR)/$(DESIGN).png $(PICTURE) flow/place_picture.tcl
 	PICTURE_DEF=$(LANE_ID_FINAL_DEF) PICTURE_CELLS=$(LANE_ID_RESULTS)/lane_id_added.txt \
 		PICTURE_FILE=$(LANE_ID_FINAL_DIR)/$(DESIGN)_added.png $(PICTURE) flow/lane_id_picture.tcl
+	convert \( $(LANE_ID_FINAL_DIR)/$(DESIGN).png -resize 250x \) \( $(LANE_ID_FINAL_DIR)/$(DESIGN)_added.png \
+		-fill '#ff3030' -fuzz 10% -opaque '#808080' -resize 250x \) +append -colors 64 $(LANE_ID_FINAL_DIR)/$(DESIGN)_small.png
 
 # own checks on the ECO: reset simulation of the patched sources, scan shift through every chain of
 # the routed netlist, the layout targets, and the hand-off views, each in a folder of its own
