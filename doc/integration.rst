@@ -17,10 +17,13 @@ Release 1.1
 
 Release 1.1 adds lane identification by the unique marker bytes (Accentor-ILV
 specification, Release 1.1) as a functional ECO on the routed release 1.0
-database. For the top it changes the following:
+database. It is not signed off: the routed ECO netlist differs from its RTL in
+the logic of the mode bit, so its views must not be used for tape-out until
+run record ``r06_lane_id``'s failures are closed. The top can plan with them,
+because it changes the following:
 
 * No port, pin, pin order or outline changes. The LEF of release 1.1 equals
-  that of release 1.0 but for its name, and the top keeps its floorplan and
+  that of release 1.0 byte for byte, and the top keeps its floorplan and
   wiring.
 * Software must load ``UNIQUE_MARKER_0`` to ``UNIQUE_MARKER_15`` in mode 0 and
   only then set ``CONTROL`` bit 2. A table write in mode 1 restarts alignment.
@@ -28,11 +31,18 @@ database. For the top it changes the following:
 * In mode 1 bring-up takes one marker period longer (about 105 us at the
   default spacing), and a marker with a bit error in its unique bytes costs one
   attempt.
-* The timing views, the SPEF and the netlist change: the new logic is all on
-  ``cclk``, and the release 1.0 cells on the port paths keep their places.
-  The figures of release 1.1 below name run record ``r06_lane_id``.
-* The core scan chains 8 to 15 grow by the new flops, so a top that shifts
-  them needs the new lengths; the lane-clock chains are unchanged.
+* The timing views, the SPEF and the netlist change. The new logic is all on
+  ``cclk``, and the release 1.0 cells on the port paths keep their places,
+  but the ``cclk`` registers at the ports are clocked later, so the mean
+  arrival that the port budgets count from rose, and the ``cfg_*`` and
+  ``line_*`` budgets of the SDC views move by 5.0 ps (early) and 8.5 ps
+  (late) (for example ``cfg_in_valid`` 688.1 ps late and 122.5 ps early, against 679.6 ps
+  and 117.5 ps). The lane clocks' budgets are unchanged. ``cclk`` insertion
+  is 286.3 ps at SS and 166.2 ps at FF, and its skew 90.9 ps and 59.9 ps (run
+  record ``r06_lane_id``).
+* The core scan chains 8 to 15 grow by the new flops, to 1,047 flops (1,043
+  on chain 13), so a top that shifts them needs the new lengths; the
+  lane-clock chains are unchanged.
 
 ``make signoff`` builds release 1.0 and then release 1.1, and ``make
 eco-handoff`` writes the views of the ECO database into

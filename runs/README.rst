@@ -106,3 +106,48 @@ One row per run that decided something. Setup is the worst slack at SS with
      - 0
      - 0
      - 34,246
+   * - ``r06_lane_id`` development layout of the ECO stage
+     - c50111c with the ECO scripts and the first RTL patch
+     - ECO to GDS
+     - +91.2
+     - 0
+     - -1.1
+     - 
+     - 0
+     - 34,246
+   * - ``r06_lane_id`` clean rebuild of release 1.0
+     - 341a24f
+     - sign-off, PASS
+     - +63.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 34,246
+   * - ``r06_lane_id`` ECO with hold margin and clock lead before the route
+     - 341a24f
+     - detailed route, 268 violations; extraction refused
+     - 
+     - 
+     - 
+     - 
+     - 268
+     - 34,246
+   * - ``r06_lane_id`` ECO without them, new cells at 65% of each bin
+     - 4db1c56
+     - detailed route, stopped at 143 violations
+     - 
+     - 
+     - 
+     - 
+     - 143
+     - 34,246
+   * - ``r06_lane_id`` ECO, new cells at half of each bin
+     - b1127e2
+     - sign-off, FAIL (equiv, gatesim, clocks)
+     - +3.3
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 34,246
