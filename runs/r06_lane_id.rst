@@ -159,7 +159,7 @@ Before and after
      - 0.91%, 1.16%
    * - Power at the workload (estimate)
      - 128.8 mW
-     - not read before this record
+     - 129.5 mW
 
 Gray pointer buses, spread and delay in ps:
 
@@ -226,9 +226,10 @@ Sign-off of release 1.1
 
 ``make signoff-lane-id`` ran the whole sign-off of
 ``signoff/accentor_ilv_lane_id.toml`` on the ECO build, and ``signoff run
---release`` ran once beside it on the same build. Both failed on the same
-three checks; the other checks that had ended when this record was written
-passed, among them frozen (7 of 7, with the 456 listed cells), slack in both
+--release`` ran once beside it on the same build. Both end with the same
+verdict, ``SIGNOFF FAIL accentor_ilv_lane_id (not signed off): 25 passed;
+failed: gatesim, equiv, rtl, clocks, record``. The 25 that passed include
+frozen (7 of 7, with the 456 listed cells), slack in both
 modes at SS and FF, electrical, routing, DRC, LVS, IR drop, crossings, the
 bench, coverage and mutants:
 
@@ -248,6 +249,16 @@ bench, coverage and mutants:
    FAIL  clocks       32 of 34 items passed, 2132 s
            fail slew/func/TT: 111.91 ps (at most 60), u_config.gen_table[7].unique_marker[2]$_DFF_P_/CLK;
            80 of 14817 pins over
+   FAIL  rtl          5 of 6 items passed, 2520 s
+           fail registers: 13 of 14817 registers' next states differ from the RTL
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for accentor_ilv_lane_id
+
+The record check has no row to compare with, because the figures of a layout
+whose netlist is known to be wrong were not recorded. The run measured 129.5
+mW at the workload (estimate, 128.8 mW for release 1.0) and 372 cycles of
+busy in the sustained table-mode run.
 
 The routed netlist is wrong in the logic of the mode bit's write and of the
 restarts that it drives: the mode bit, the restart pulse, the line hold and
@@ -270,8 +281,11 @@ at TT against 60 ps.
 Own checks on the ECO database
 ------------------------------
 
-The reset simulation of the patched RTL passed (185 core cycles out of
-reset). The scan shift simulation passed on all sixteen chains of the routed
+The sign-off failure stopped ``make signoff-lane-id`` before its own
+checks, so they ran in the working checkout on an ECO layout built by the same
+commit's stage at the same thread count, whose DEF and netlist are byte for
+byte those of the clone. The reset simulation of the patched RTL passed (185
+core cycles out of reset). The scan shift simulation passed on all sixteen chains of the routed
 ECO netlist, traced from its ports, and the trace matched the stitching
 report. The targets report met every target but the ``cclk`` skew (above).
 
@@ -281,16 +295,11 @@ Not run
 * The ECO was not repaired after these failures, and release 1.1 was not
   released. The list in ``signoff/pending`` holds the three failures and the
   skew.
-* The ``rtl`` check and the record check of the ECO run had not ended when
-  this record was written; the ECO configuration has no row in
-  ``runs/signoff.csv`` yet, so its record check has nothing to compare.
 * The views of the ECO database were written by ``make eco-handoff`` in the
   working checkout from a byte-identical layout and read once: the LEF equals
   release 1.0's byte for byte (132.516 x 265.032 um, 1,747 pins), the slow and
   fast Liberty views each carry 1,757 pins with 871 setup, 871 hold and 1,734
   clock-to-output arcs, and the ``cclk`` port budgets of the SDC views moved
   by 5.0 ps (early) and 8.5 ps (late).
-* The power figure of the ECO run was not copied here; the drop matches
-  release 1.0's to 0.01%.
 * Flat timing of a top, and the bench at accumulation depths 2 to 4 on the
   ECO netlist.
