@@ -454,6 +454,24 @@ $(LANE_ID_EDITS): $(SYNTH_NETLIST) $(LANE_ID_NETLIST) $(FINAL_DEF) flow/eco_chan
 	head -n 1 $(LANE_ID_DIR)/changes.log
 	mv $@.partial $@
 
+# the comparison on a case that random patterns cannot decide: a register input changed by a product
+# of 30 inputs must count as changed, and the old net must not stand in for the new logic
+ECO_CASE_DIR := $(BUILD)/eco_case
+.PHONY: eco-changes-case
+
+eco-changes-case:
+	rm -rf $(ECO_CASE_DIR)
+	python3 tests/cases/eco_reuse.py $(ECO_CASE_DIR)
+	python3 flow/eco_changes.py --old $(ECO_CASE_DIR)/old.v --new $(ECO_CASE_DIR)/new.v \
+		--layout $(ECO_CASE_DIR)/layout.v --prefix lane_id_ \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) --edits $(ECO_CASE_DIR)/edits.txt \
+		| tee $(ECO_CASE_DIR)/changes.log
+	grep -qx 'rewire r0$$_DFF_P_ D net lane_id_d' $(ECO_CASE_DIR)/edits.txt \
+		|| { echo "eco-changes-case: the changed register does not get the new logic"; exit 1; }
+	grep -q '^cell lane_id_mix XOR2' $(ECO_CASE_DIR)/edits.txt \
+		|| { echo "eco-changes-case: the new logic is not brought in"; exit 1; }
+	@echo "eco-changes-case: the comparison found the change that random patterns miss"
+
 # the edits on the final 1.0 database, under a flow variant of their own, to a routed and filled layout;
 # the release's own ECO stage then repairs what the route left, on extracted parasitics
 LANE_ID_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/lane_id

@@ -303,6 +303,64 @@ class Signatures:
         return value
 
 
+class Structure:
+    """What each net computes, as a hash of its cone's gates back to named sources. Two nets with the
+    same hash compute the same function by construction: sizes, thresholds and buffers do not count,
+    and like pins of a symmetric gate are taken in any order."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.memo = {}
+
+    def of(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        netlist = self.netlist
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                fail(f"{netlist.path}: net {current} has no driver")
+            text = None
+            if driver[0] == "port":
+                text = f"port {driver[1]}"
+            elif driver[0] == "const":
+                text = f"const {driver[1]}"
+            else:
+                instance, pin = driver
+                kind = netlist.kind(instance)
+                if kind in ("register", "macro", "gate"):
+                    text = f"{kind} {instance} {pin}"
+                elif kind in ("one", "zero"):
+                    text = f"const {1 if kind == 'one' else 0}"
+            if text is not None:
+                self.memo[current] = hashlib.sha1(text.encode()).hexdigest()[:24]
+                stack.pop()
+                continue
+            instance, pin = driver
+            master = netlist.cells[instance]
+            inputs = {name: other for name, other in netlist.pins[instance].items()
+                      if netlist.directions[master][name] == "INPUT"}
+            pending = [other for other in inputs.values() if other not in self.memo]
+            if pending:
+                if len(stack) > 4 * len(netlist.driver):
+                    fail(f"{netlist.path}: combinational loop through {instance}")
+                stack.extend(pending)
+                continue
+            if netlist.kind(instance) == "buffer":
+                self.memo[current] = self.memo[inputs["A"]]
+            else:
+                family = FAMILY.sub("", master)
+                text = f"{family} {pin} {canonical_inputs(family, {name: self.memo[other] for name, other in inputs.items()})}"
+                self.memo[current] = hashlib.sha1(text.encode()).hexdigest()[:24]
+            stack.pop()
+        return self.memo[net]
+
+
 def read_liberty_functions(paths):
     """Output functions of the combinational cells, as Python expressions over their pins."""
     functions = defaultdict(dict)
@@ -385,9 +443,11 @@ def smt_function(text, inputs):
     return result
 
 
-def prove_equal(pairs, old, new, texts, folder):
-    """Ends that random patterns cannot tell apart, proved equal or not by an SMT solver."""
-    lines = ["(set-option :produce-models false)"]
+def prove_equal(pairs, texts, path, seconds=60):
+    """Pairs of nets, each given as (netlist, tag, net), proved equal or not by an SMT solver over the
+    named sources (ports, register, clock gate and macro outputs) that both share. An answer other than
+    unsat, such as a time-out, counts as not proved."""
+    lines = ["(set-option :produce-models false)", f"(set-option :timeout {seconds * 1000})"]
     declared = set()
     defined = {}
 
@@ -435,17 +495,16 @@ def prove_equal(pairs, old, new, texts, folder):
         return defined[key]
 
     checks = []
-    for key, old_net, new_net in pairs:
-        checks.append((key, define(old, "old", old_net), define(new, "new", new_net)))
-    for key, old_term, new_term in checks:
-        lines.append(f"(push 1) (assert (not (= {old_term} {new_term}))) (check-sat) (pop 1)")
-    path = f"{folder}/ends.smt2"
+    for key, (first, first_tag, first_net), (second, second_tag, second_net) in pairs:
+        checks.append((key, define(first, first_tag, first_net), define(second, second_tag, second_net)))
+    for key, first_term, second_term in checks:
+        lines.append(f"(push 1) (assert (not (= {first_term} {second_term}))) (check-sat) (pop 1)")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    run = subprocess.run(["z3", "-T:600", "-smt2", path], capture_output=True, text=True)
+    run = subprocess.run(["z3", f"-T:{seconds * (len(checks) + 10)}", "-smt2", path], capture_output=True, text=True)
     answers = run.stdout.split()
     if len(answers) != len(checks) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
-        fail(f"the solver gave {len(answers)} answers for {len(checks)} ends: {run.stderr.strip()[:200]}")
+        fail(f"the solver gave {len(answers)} answers for {len(checks)} pairs: {run.stderr.strip()[:200]}")
     return {key: answer == "unsat" for (key, _, _), answer in zip(checks, answers)}
 
 
@@ -549,19 +608,24 @@ def main():
     new = Netlist(args.new, directions, blocks)
     if set(old.ports.items()) != set(new.ports.items()):
         fail("the ports differ")
-    # two nets are taken as equal where random patterns of the sources give both the same values
-    # and neither is nearly constant, or else where they are built alike from such nets; the
-    # sign-off equivalence check proves the result against the new netlist
+    # random patterns of the sources give each net a signature: nets with equal values that are not
+    # nearly constant, or built alike from such nets, are candidates for the same function. A candidate
+    # is taken only once it is proved: by equal structure (Structure) or else by the solver
     old_signatures = Signatures(old, Simulation(old, functions, args.patterns))
     new_signatures = Signatures(new, Simulation(new, functions, args.patterns))
+    old_structure = Structure(old)
+    new_structure = Structure(new)
 
     def signature(netlist, net):
         return (old_signatures if netlist is old else new_signatures).of(net)
+
+    folder = os.path.dirname(os.path.abspath(args.edits))
 
     # a net of the routed layout for each signature, preferring one that no buffer drives; new logic
     # joins the layout where it computes what such a net carries
     layout = Netlist(args.layout, directions, blocks)
     layout_signatures = Signatures(layout, Simulation(layout, functions, args.patterns))
+    layout_structure = Structure(layout)
     representative = {}
     copies = defaultdict(list)
     for net in layout.driver:
@@ -575,16 +639,17 @@ def main():
 
     old_ends = endpoints(old)
     new_ends = endpoints(new)
-    # ends built otherwise whose values agree on every pattern go to the solver
-    doubtful = [(key, old_ends[key], net) for key, net in sorted(new_ends.items())
-                if key in old_ends and signature(old, old_ends[key]) != signature(new, net)
+    # an end is unchanged where old and new build it alike, changed where the patterns tell them apart,
+    # and otherwise goes to the solver; an end that is not proved equal counts as changed
+    doubtful = [(key, (old, "old", old_ends[key]), (new, "new", net)) for key, net in sorted(new_ends.items())
+                if key in old_ends and old_structure.of(old_ends[key]) != new_structure.of(net)
                 and old_signatures.values.of(old_ends[key]) == new_signatures.values.of(net)]
-    proved = prove_equal(doubtful, old, new, texts, os.path.dirname(os.path.abspath(args.edits))) if doubtful else {}
-    print(f"eco changes: {sum(proved.values())} of {len(doubtful)} ends that only differ in form proved equal")
+    proved = prove_equal(doubtful, texts, f"{folder}/ends.smt2") if doubtful else {}
+    print(f"eco changes: {sum(proved.values())} of {len(doubtful)} ends that patterns cannot tell apart proved equal")
 
     changed = []
     for key, net in sorted(new_ends.items()):
-        if key in old_ends and (signature(old, old_ends[key]) == signature(new, net) or proved.get(key)):
+        if key in old_ends and (old_structure.of(old_ends[key]) == new_structure.of(net) or proved.get(key)):
             continue
         if key[0] != "port" and key[0] in old.cells and old.cells[key[0]] != new.cells[key[0]]:
             if old.kind(key[0]) != new.kind(key[0]):
@@ -601,49 +666,89 @@ def main():
         if new.kind(instance) == "macro":
             fail(f"macro {instance} is new, which an ECO cannot place")
 
-    # the new cone: gates behind changed ends whose output the old netlist does not compute
-    cells = {instance: new.cells[instance] for instance in added}
-    queue = [net for _, net in changed]
-    queue += [net for instance in added for pin, net in new.pins[instance].items()
-              if directions[new.cells[instance]][pin] == "INPUT"]
-    seen = set()
-    while queue:
-        net = queue.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        if signature(new, net) in representative:
-            continue
-        driver = new.driver[net]
-        if driver[0] in ("port", "const"):
-            fail(f"net {net} comes from {driver[0]} {driver[1]} yet is unknown to the old netlist")
-        instance = driver[0]
-        if new.kind(instance) in ("register", "gate", "macro") and instance not in cells:
-            fail(f"{instance} drives a new signature but is neither new nor logic")
-        if instance in cells:
-            if new.kind(instance) not in ("register", "gate"):
-                continue
-        else:
-            cells[instance] = new.cells[instance]
-        for pin, other in new.pins[instance].items():
-            if directions[new.cells[instance]][pin] == "INPUT":
-                queue.append(other)
-
-    # a connection is a new net, a net of the old layout found by its driver, or a tie
-    def reference(net):
+    # the layout nets that a new net may stand for: the representative of its signature and the copies,
+    # grouped by structure, since nets of one structure are equal by construction
+    def layout_candidates(net):
         key = signature(new, net)
-        if key in representative:
-            old_net = representative[key][0]
-            driver = layout.driver[old_net]
+        found = [representative[key][0]] + sorted(other for other in copies[key] if other != representative[key][0])
+        groups = defaultdict(list)
+        for other in found:
+            groups[layout_structure.of(other)].append(other)
+        return groups
+
+    # the new cone: gates behind changed ends whose output no proved layout net carries. Each round
+    # walks the cone, proves the new candidates, and walks again with the refused ones opened
+    accepted = {}   # new net -> layout nets proved to carry it, representative first
+    refused = set()
+    rounds = 0
+    while True:
+        cells = {instance: new.cells[instance] for instance in added}
+        queue = [net for _, net in changed]
+        queue += [net for instance in added for pin, net in new.pins[instance].items()
+                  if directions[new.cells[instance]][pin] == "INPUT"]
+        seen = set()
+        candidates = []
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if signature(new, net) in representative and net not in refused:
+                if net not in accepted:
+                    candidates.append(net)
+                continue
+            driver = new.driver[net]
+            if driver[0] in ("port", "const"):
+                fail(f"net {net} comes from {driver[0]} {driver[1]} yet no layout net is proved to carry it")
+            instance = driver[0]
+            if new.kind(instance) in ("register", "gate", "macro") and instance not in cells:
+                fail(f"{instance} drives a new function but is neither new nor logic")
+            if instance in cells:
+                if new.kind(instance) not in ("register", "gate"):
+                    continue
+            else:
+                cells[instance] = new.cells[instance]
+            for pin, other in new.pins[instance].items():
+                if directions[new.cells[instance]][pin] == "INPUT":
+                    queue.append(other)
+        if not candidates:
+            break
+        rounds += 1
+        pairs = []
+        groups_of = {}
+        for net in sorted(candidates):
+            groups_of[net] = layout_candidates(net)
+            for structure, members in groups_of[net].items():
+                if structure != new_structure.of(net):
+                    pairs.append(((net, structure), (new, "new", net), (layout, "layout", members[0])))
+        answers = prove_equal(pairs, texts, f"{folder}/reuse_{rounds}.smt2") if pairs else {}
+        taken = 0
+        for net in sorted(candidates):
+            found = [other for structure, members in groups_of[net].items()
+                     if structure == new_structure.of(net) or answers.get((net, structure))
+                     for other in members]
+            if found:
+                representative_net = representative[signature(new, net)][0]
+                accepted[net] = sorted(found, key=lambda other: (other != representative_net, other))
+                taken += 1
+            else:
+                refused.add(net)
+        print(f"eco changes: round {rounds}: {len(candidates)} layout nets to reuse, {len(pairs)} pairs for the solver, "
+              f"{taken} taken, {len(candidates) - taken} refused")
+
+    # a connection is a new net, a layout net proved to carry it (each copy of which the layout may
+    # take, the nearest), or a tie
+    def reference(net):
+        if net in accepted:
+            found = accepted[net]
+            driver = layout.driver[found[0]]
             if driver[0] == "port":
                 return " ".join([f"port {database_name(driver[1])}"] +
                                 [f"pin {instance_name(layout.driver[other][0])} {layout.driver[other][1]} {database_name(other)}"
-                                 for other in sorted(copies[key])])
+                                 for other in found[1:]])
             if driver[0] == "const" or layout.kind(driver[0]) in ("one", "zero"):
                 value = driver[1] if driver[0] == "const" else ("1" if layout.kind(driver[0]) == "one" else "0")
                 return f"tie {value}"
-            # the net itself and every buffered copy of it, of which the layout takes the nearest
-            found = [old_net] + sorted(other for other in copies[key] if other != old_net)
             return " ".join(f"pin {instance_name(layout.driver[other][0])} {layout.driver[other][1]} {database_name(other)}"
                             for other in found)
         driver = new.driver[net]
@@ -664,7 +769,7 @@ def main():
         for pin, net in sorted(new.pins[instance].items()):
             if directions[master][pin] == "OUTPUT":
                 driver_net = f"{args.prefix}{database_name(net)}"
-                if signature(new, net) in representative and new.kind(instance) == "logic":
+                if net in accepted and new.kind(instance) == "logic":
                     continue
                 lines.append(f"drive {cell_name(instance)} {pin} {driver_net}")
             else:
