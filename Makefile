@@ -478,17 +478,19 @@ LANE_ID_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/lane_id
 LANE_ID_LOG := $(FLOW_DIR)/logs/asap7/$(DESIGN)/lane_id/7_lane_id.log
 LANE_ID_FINAL_DIR := $(LANE_ID_DIR)/final
 LANE_ID_FINAL_DEF := $(LANE_ID_FINAL_DIR)/$(DESIGN).def
-# setup slack kept in hand before the route, since the new wires have only estimates there
-LANE_ID_SETUP_MARGIN := 30
+# setup slack kept in hand before the route, where the new nets carry no wire yet: at 30 ps the
+# routed layout came out 16 ps short at the register read of the table, at 60 ps it kept 10 ps
+LANE_ID_SETUP_MARGIN := 60
 # hold slack kept in hand before the route; 5 ps there crowded the new logic's centre until the
 # router left 268 violations
 LANE_ID_HOLD_MARGIN := 0
 # sign-off read hold 3 ps below the flow's own figure at a port end, so the repair after the route
 # keeps this much in hand at the ends that it pads
 LANE_ID_ROUTED_HOLD_MARGIN := 5
-# clock lead of the table's gated flops on the latest register of the release; a lead of 30 ps moved
-# most table gates up to a root net, 60 ps early, and crowded the centre as well
-LANE_ID_CLOCK_LEAD := 0
+# lead of the table's gated flops on the middle of the release's window of register arrivals: the
+# gates choose their nets by the release's arrivals, and once the new sinks joined, the nets of the
+# core tree one level above its leaves came about 8 ps later at their drivers
+LANE_ID_CLOCK_LEAD := 8
 # share of each 10 um bin that old and new cells may fill when the new cells get their first places;
 # at 0.65 the new logic's centre (75 to 80 um, 125 to 135 um) kept 150 to 270 router violations,
 # at 0.5 the first detailed route ended clean
@@ -520,6 +522,13 @@ $(LANE_ID_FINAL_DEF): $(FINAL_DEF) $(LANE_ID_EDITS) flow/lane_id_eco.tcl flow/sc
 		PICTURE_FILE=$(LANE_ID_FINAL_DIR)/$(DESIGN)_added.png $(PICTURE) flow/lane_id_picture.tcl
 	convert \( $(LANE_ID_FINAL_DIR)/$(DESIGN).png -resize 250x \) \( $(LANE_ID_FINAL_DIR)/$(DESIGN)_added.png \
 		-fill '#ff3030' -fuzz 10% -opaque '#808080' -resize 250x \) +append -colors 64 $(LANE_ID_FINAL_DIR)/$(DESIGN)_small.png
+
+# the numbered part of the release 1.1 configuration's [frozen] except list: the release cells that
+# the ECO layout removed or moved; written into the configuration, whose sign-off then compares it
+.PHONY: frozen-except
+
+frozen-except: $(LANE_ID_FINAL_DEF)
+	python3 scripts/frozen_except.py $(FINAL_DEF) $(LANE_ID_FINAL_DEF) signoff/$(DESIGN)_lane_id.toml
 
 # own checks on the ECO: reset simulation of the patched sources, scan shift through every chain of
 # the routed netlist, the layout targets, and the hand-off views, each in a folder of its own

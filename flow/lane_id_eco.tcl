@@ -391,6 +391,61 @@ proc free_bin {x y area} {
     utl::error FLW 1008 "lane id: no room left in the core"
 }
 
+# each new clock gate takes one bin with its flops, at the mean of their first places, so that the
+# gated clock net stays within about a bin; placed by data alone, the flops of one gate had spread
+# over up to 50 um and the gated nets reached a clock slew of 123 ps at the slow corner
+# The table's flops drive the register read and the lookup's selects, sixteen bins apart, so they
+# take the scan flop of twice the drive: as the weakest, their outputs took 37 slew buffers. So do
+# the other new flops whose output has more than four loads, such as the lookup's valid bits and step
+foreach flop $new_flops {
+    set loads [expr {[llength [[[$flop findITerm QN] getNet] getITerms]] - 1}]
+    if {$loads > 4} {
+        set stronger [$db findMaster [regsub {^SDFHx1_} [[$flop getMaster] getName] SDFHx2_]]
+        if {$stronger ne "NULL"} {
+            $flop swapMaster $stronger
+        }
+    }
+}
+set gate_groups 0
+foreach gate $new_gates {
+    set group [list $gate]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set flop [$iterm getInst]
+            lappend group $flop
+            set stronger [$db findMaster [regsub {^SDFHx1_} [[$flop getMaster] getName] SDFHx2_]]
+            if {$stronger ne "NULL"} {
+                $flop swapMaster $stronger
+            }
+        }
+    }
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    set area 0.0
+    foreach inst $group {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        if {$inst ne $gate && [dict exists $places $inst]} {
+            lassign [dict get $places $inst] x y
+            incr x_sum $x
+            incr y_sum $y
+            incr count
+        }
+    }
+    if {!$count} {
+        continue
+    }
+    lassign [free_bin [expr {$x_sum / $count}] [expr {$y_sum / $count}] $area] x y
+    foreach inst $group {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+    }
+    incr gate_groups
+}
+utl::report "lane id: $gate_groups clock gates placed in one bin each with their flops"
+
 foreach inst [concat $new_cells [$block getInsts]] {
     if {[$inst getPlacementStatus] ne "NONE"} {
         continue
@@ -652,43 +707,140 @@ utl::report [format "scan chains: %d flops in %d chains, longest %d, %.1f%% over
     $::env(SCAN_CHAINS) $longest [expr {100.0 * ($longest * $::env(SCAN_CHAINS) - $total) / $total}]]
 
 # gated clocks of the new logic: each gate drives two dozen flops, unlike the release's gates, which
-# the tree builder gave a subtree of their own, so it takes the kit's strongest plain gate and moves
-# up the core tree one level at a time until its flops are clocked no later than the latest register
-# of the release less a lead; one level moves them by about 60 ps
+# the tree builder gave a subtree of their own. A gate takes the kit's strongest gate (ICGx5 left a
+# clock slew of up to 69 ps at the slow corner on one bin of flops, near the limit at TT) and joins
+# the core tree at a net whose arrival, plus the gate's own delay, clocks its flops in the middle of
+# the release's window of register arrivals at the slow corner. Two gates join a net at most, since
+# seven gates on one net of the tree had delayed all of its subtree, a macro among it, by 22 ps and
+# raised the skew to 91 ps
 set latest 0
+set earliest 1e9
 foreach pin [all_registers -clock cclk -clock_pins] {
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {[dict exists $start_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    if {[dict exists $start_cells [$inst getName]]
+            && ([[$inst getMaster] isBlock] || [regexp {^(DFF|SDF)} [[$inst getMaster] getName]])} {
+        set arrival [get_property $pin arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
     }
 }
-proc latest_sink {net} {
-    set worst 0
+proc sink_arrivals {net} {
+    set late 0
+    set early 1e9
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+            set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+            set late [expr {max($late, $arrival)}]
+            set early [expr {min($early, $arrival)}]
+        }
+    }
+    return [list $late $early]
+}
+# nets of the core tree one level above its leaves, each with the arrival at its driver's output:
+# a gate on a net further up had delayed a whole subtree of the release. A net whose subtree holds
+# a sink within 5 ps of the latest, such as a register file's clock, takes no gate either
+set tree_nets {}
+set leaves [leaf_nets [[$block findBTerm cclk] getNet]]
+proc subtree_latest {net} {
+    set worst 0
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } else {
+                set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+            }
         }
     }
     return $worst
 }
-foreach gate $new_gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_R]
-    $gated setSigType CLOCK
-
-    set clock_pin [$gate findITerm CLK]
-    for {set level 0} {[latest_sink $gated] > $latest - $::env(LANE_ID_CLOCK_LEAD) && $level < 4} {incr level} {
-        set driver [driver_of [$clock_pin getNet]]
-        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-            break
-        }
-        set parent [[$driver findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $parent
+foreach leaf $leaves {
+    set buffer [driver_of $leaf]
+    if {$buffer eq "" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+        continue
     }
-    utl::report [format "lane id: %s on %s, its flops clocked at %.1f ps, the release's latest at %.1f ps" \
-        [$gate getName] [[$clock_pin getNet] getName] [latest_sink $gated] $latest]
+    set parent [[$buffer findITerm A] getNet]
+    set driver [driver_of $parent]
+    if {[dict exists $tree_nets $parent] || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        continue
+    }
+    if {[subtree_latest $parent] > $latest - 5} {
+        continue
+    }
+    dict set tree_nets $parent [list [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise] $driver]
+}
+utl::report "lane id: [dict size $tree_nets] nets of the core tree one level above its leaves may take a gate"
+set target [expr {($latest + $earliest) / 2 - $::env(LANE_ID_CLOCK_LEAD)}]
+utl::report [format "lane id: release registers clocked from %.1f ps to %.1f ps at the slow corner, gated flops aimed at %.1f ps" \
+    $earliest $latest $target]
+foreach gate $new_gates {
+    $gate swapMaster [$db findMaster ICGx8DC_ASAP7_75t_R]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+}
+# the net whose arrival at its pin nearest the gate, plus the wire to the gate and the gate's delay,
+# comes nearest the aim, within 60 um. A second gate on a net counts 5 ps against it: two gates on one
+# net came 15 ps later than one. In the routed layout the wire to the gate's clock pin added about a
+# picosecond for each 4 um, and the gate with its flops 47 ps in the mean; each 10 um counts a
+# picosecond more against the wire itself. Arrivals are the release's, from its parasitics
+set gate_delay 47.0
+set taken {}
+foreach gate $new_gates {
+    lassign [centre $gate] x y
+    set best ""
+    dict for {net item} $tree_nets {
+        set count [expr {[dict exists $taken $net] ? [dict get $taken $net] : 0}]
+        if {$count >= 2} {
+            continue
+        }
+        set distance ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![dict exists $start_cells [$inst getName]]} {
+                continue
+            }
+            lassign [centre $inst] other_x other_y
+            set length [expr {double(abs($other_x - $x) + abs($other_y - $y)) / $dbu}]
+            if {$distance eq "" || $length < $distance} {
+                set distance $length
+                set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+            }
+        }
+        if {$distance eq "" || $distance > 60} {
+            continue
+        }
+        set cost [expr {abs($arrival + $distance / 4 + $gate_delay - $target) + $distance / 10 + 5 * $count}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 1013 "lane id: no net of the core tree within 60 um of [$gate getName]"
+    }
+    dict incr taken $best
+    set clock_pin [$gate findITerm CLK]
+    set old [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    if {$old ne "NULL" && [dict exists $leaf_added $old]} {
+        dict incr leaf_added $old -1
+    }
+}
+foreach gate $new_gates {
+    set clock_pin [$gate findITerm CLK]
+    lassign [sink_arrivals [[$gate findITerm GCLK] getNet]] late early
+    utl::report [format "lane id: %s on %s (%.1f ps), its flops clocked at %.1f ps to %.1f ps" \
+        [$gate getName] [[$clock_pin getNet] getName] [lindex [dict get $tree_nets [$clock_pin getNet]] 0] $late $early]
 }
 global_connect
 
