@@ -1,5 +1,6 @@
 #!/bin/bash
-# every landing: function checks, synthesis, placement, equivalence, early sign-off, floorplan check
+# every landing: function checks, synthesis, placement, equivalence, early sign-off, floorplan check,
+# and the ECO comparison's case
 set -u
 cd "$(dirname "$0")/.."
 
@@ -51,6 +52,7 @@ step placement make place-ci
 step equivalence make equivalence
 step early verdict signoff/accentor_ilv.toml build/ci/early.txt -j 8 --early build/flow/place/accentor_ilv.def
 step floorplan make floorplan-check
+step eco_case make eco-changes-case
 
 # the release 1.1 function checks ran in the background
 wait "$lane_id_job"
