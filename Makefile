@@ -550,8 +550,10 @@ eco-targets: $(LANE_ID_FINAL_DEF)
 	$(MAKE) targets $(LANE_ID_OWN_DIRS) TARGETS_DB=$(LANE_ID_FINAL_DIR)/$(DESIGN).odb \
 		TARGETS_SPEF_slow=$(LANE_ID_FINAL_DIR)/$(DESIGN).spef TARGETS_SPEF_fast=$(LANE_ID_FINAL_DIR)/$(DESIGN).spef
 
-# the ECO's final folder stands in for the release's, which the rule of the release must not rebuild
+# the ECO's final folder stands in for the release's, which the rule of the release must not rebuild;
+# since that rule's file is then taken as old, the views are written afresh each time
 eco-handoff: $(LANE_ID_FINAL_DEF)
+	rm -rf $(LANE_ID_DIR)/views $(LANE_ID_DIR)/handoff
 	$(MAKE) -o $(LANE_ID_FINAL_DEF) handoff $(LANE_ID_OWN_DIRS) FINAL_DIR=$(LANE_ID_FINAL_DIR)
 
 # the sign-off of release 1.1 and its own checks, once its layout stands
