@@ -17,3 +17,23 @@ accentor_ilv,setup_slack_ns,0.06298
 accentor_ilv,synth_cells,55513
 accentor_ilv,timed_endpoints,62281
 accentor_ilv,wire_length_um,510608
+accentor_ilv_lane_id,bench_cycles,7170
+accentor_ilv_lane_id,bench_interleaver_delay_max_ns,141.05
+accentor_ilv_lane_id,bench_interleaver_delay_ns,140.05
+accentor_ilv_lane_id,bench_line_gbps,453.77
+accentor_ilv_lane_id,bench_lookup_busy_cycles,372
+accentor_ilv_lane_id,bench_table_line_gbps,453.77
+accentor_ilv_lane_id,cell_area_um2,10172.4
+accentor_ilv_lane_id,cells_net_added,1559
+accentor_ilv_lane_id,core_area_um2,34245.8
+accentor_ilv_lane_id,die_area_um2,35121
+accentor_ilv_lane_id,excepted_endpoints,1072
+accentor_ilv_lane_id,exceptions,40
+accentor_ilv_lane_id,hold_slack_ns,0.003598
+accentor_ilv_lane_id,max_delays_ns,0.6
+accentor_ilv_lane_id,period_ns,0.8815
+accentor_ilv_lane_id,power_mw,129.667
+accentor_ilv_lane_id,setup_slack_ns,0.03708
+accentor_ilv_lane_id,synth_cells,56806
+accentor_ilv_lane_id,timed_endpoints,64121
+accentor_ilv_lane_id,wire_length_um,596861
