@@ -465,7 +465,8 @@ eco-changes-case:
 	python3 flow/eco_changes.py --old $(ECO_CASE_DIR)/old.v --new $(ECO_CASE_DIR)/new.v \
 		--layout $(ECO_CASE_DIR)/layout.v --prefix lane_id_ \
 		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) --edits $(ECO_CASE_DIR)/edits.txt \
-		| tee $(ECO_CASE_DIR)/changes.log
+		> $(ECO_CASE_DIR)/changes.log
+	cat $(ECO_CASE_DIR)/changes.log
 	grep -qx 'rewire r0$$_DFF_P_ D net lane_id_d' $(ECO_CASE_DIR)/edits.txt \
 		|| { echo "eco-changes-case: the changed register does not get the new logic"; exit 1; }
 	grep -q '^cell lane_id_mix XOR2' $(ECO_CASE_DIR)/edits.txt \
