@@ -17,10 +17,10 @@ Release 1.1
 
 Release 1.1 adds lane identification by the unique marker bytes (Accentor-ILV
 specification, Release 1.1) as a functional ECO on the routed release 1.0
-database. It is not signed off: the routed ECO netlist differs from its RTL in
-the logic of the mode bit, so its views must not be used for tape-out until
-run record ``r06_lane_id``'s failures are closed. The top can plan with them,
-because it changes the following:
+database. It is signed off: commit 60f71cc, ``make signoff`` from a fresh
+clone and ``signoff run --release`` on its configuration both gave SIGNOFF
+PASS (run record ``r06_lane_id``, which gives the figures below). For the top
+it changes the following:
 
 * No port, pin, pin order or outline changes. The LEF of release 1.1 equals
   that of release 1.0 byte for byte, and the top keeps its floorplan and
@@ -33,13 +33,13 @@ because it changes the following:
   attempt.
 * The timing views, the SPEF and the netlist change. The new logic is all on
   ``cclk``, and the release 1.0 cells on the port paths keep their places,
-  but the ``cclk`` registers at the ports are clocked later, so the mean
-  arrival that the port budgets count from rose, and the ``cfg_*`` and
-  ``line_*`` budgets of the SDC views move by 5.0 ps (early) and 8.5 ps
-  (late) (for example ``cfg_in_valid`` 688.1 ps late and 122.5 ps early, against 679.6 ps
-  and 117.5 ps). The lane clocks' budgets are unchanged. ``cclk`` insertion
-  is 286.3 ps at SS and 166.2 ps at FF, and its skew 90.9 ps and 59.9 ps (run
-  record ``r06_lane_id``).
+  but the ``cclk`` tree carries the new sinks, so the mean arrival that the
+  port budgets count from rose: every ``cclk`` budget of the SDC views moves
+  by 3.4 ps (early) and 6.4 ps (late), for example ``cfg_in_valid`` 686.0 ps
+  late and 120.9 ps early, against 679.6 ps and 117.5 ps. The ``lclk1``
+  budgets move by at most 0.5 ps and the other lane clocks' by at most
+  0.1 ps. ``cclk`` insertion is 282.4 ps at SS and 163.1 ps at FF, and its
+  skew 77.0 ps and 45.4 ps.
 * The core scan chains 8 to 15 grow by the new flops, to 1,047 flops (1,043
   on chain 13), so a top that shifts them needs the new lengths; the
   lane-clock chains are unchanged.

@@ -825,7 +825,9 @@ Synthesis of the patched RTL gives 56,818 cells, 14,817 registers and
 16,097 um2: 1,293 cells, 452 flops and 239 um2 more, within the budget. The
 452 flops are the 448 of the table above and four single-bit registers
 (restart pulse, table select, unknown-marker bit and the second half of the
-comparison). The ECO stage brings 1,783 new cells of that netlist into the
-routed block, 452 flops and 16 clock gates among them, and sweeps 419 cells
-of the release 1.0 logic that the change replaced. Run record
-``r06_lane_id`` gives the routed counts and the utilisation.
+comparison). The ECO stage brings 1,797 new cells of that netlist into the
+routed block, 452 flops and 16 clock gates among them, and sweeps 427 cells
+of the release 1.0 logic that the change replaced. With the repair, hold and
+slew buffers of the layout, the routed block holds 1,559 cells more than
+release 1.0, 0.6% over this budget, and its utilisation reads 53.9%. Run
+record ``r06_lane_id`` gives the routed counts.

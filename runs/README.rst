@@ -151,3 +151,12 @@ One row per run that decided something. Setup is the worst slack at SS with
      - 0
      - 0
      - 34,246
+   * - ``r06_lane_id`` ECO with proved reuse, each table gate in a bin
+     - 60f71cc
+     - sign-off from a fresh clone, PASS; ``--release`` PASS
+     - +37.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 34,246
