@@ -25,8 +25,10 @@ endef
 # place and route, under the flow's OpenROAD variables
 ROUTER_EXE := $(shell command -v laypnr)
 ROUTER_RUN = $(ROUTER_EXE) -no_init -no_splash -threads $(TOOL_THREADS) -exit
-# the ECO's hold repair keeps nothing in hand at ends that already meet hold
-FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE) ECO_HOLD_OPTIONS=-hold_missed_only
+# the ECO's hold repair keeps nothing in hand at ends that already meet hold, and pads the ends that
+# miss to ECO_HOLD_MARGIN where one is given
+FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE) \
+	ECO_HOLD_OPTIONS=$(if $(ECO_HOLD_MARGIN),"-hold_missed_only -hold_margin $(ECO_HOLD_MARGIN)",-hold_missed_only)
 # the lane identification ECO moves no placed cell in its repair, and sets the repair's price of area
 LANE_ID_TOOL_VARS = LANE_ID_REPAIR_OPTIONS="-skip_cell_moves -skip_placing_again" \
 	LANE_ID_REPAIR_HOOK=$(abspath tools/lane_id_repair.tcl)
