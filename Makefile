@@ -42,8 +42,9 @@ PLACED_DEF := $(PLACE_DIR)/$(DESIGN).def
 PLACED_NETLIST := $(PLACE_DIR)/$(DESIGN).v
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FLOW_CONFIG := flow/config.mk
 # one thread count for every tool, so that a rebuild repeats the layout exactly
-RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(TOOL_THREADS) $(FLOW_TOOL_VARS)
 LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -86,7 +87,7 @@ place-ci: place
 		$(ROUTER_RUN) flow/place_checks.tcl
 
 floorplan-check:
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --config flow/config.mk --platform $(PLATFORM_DIR)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --config $(FLOW_CONFIG) --platform $(PLATFORM_DIR) $(FLOORPLAN_CHECKS)
 
 clock: $(FLOW_RESULTS)/4_cts.odb
 
@@ -394,6 +395,13 @@ signoff-release:
 	$(MAKE) scan-enable buffer-census handoff
 
 
+# release 1.0 still rebuilds byte for byte: its final layout against the checksum of run record r05_closure
+RELEASE_1_0_DEF_SHA256 := 2097fcdb3cb022398f9ca7b3336e6ea6b50dbfd5bf17c1cca7c1b7d4a81b4c22
+.PHONY: rebuild-check
+
+rebuild-check:
+	echo "$(RELEASE_1_0_DEF_SHA256)  $(FINAL_DEF)" | sha256sum --check
+
 own-checks:
 	$(MAKE) reset-sim
 	$(MAKE) scan-sim NETLIST=$(FINAL_DIR)/$(DESIGN).v
@@ -561,3 +569,35 @@ eco-handoff: $(LANE_ID_FINAL_DEF)
 signoff-lane-id: $(LANE_ID_FINAL_DEF)
 	signoff run signoff/$(DESIGN)_lane_id.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_lane_id
 	$(MAKE) eco-checks eco-handoff
+
+# release 2.0: the release 1.1 sources, as make eco-rtl writes them, through the whole flow in a build
+# folder and settings of their own; the rules above serve it with these values
+REL2_BUILD := $(BUILD)/rel2
+REL2_TARGET_LIMITS := skew_ps=70 insertion_ps=300
+# hold slack that the final repair keeps in hand at the ends that it pads
+REL2_HOLD_MARGIN := 8
+# the ports keep release 1.0's edges, order and places, and chains stay within 10% of their domain's mean
+REL2_FLOORPLAN_CHECKS := --reference $(PLACED_DEF) --chain-spread 10
+REL2_MAKE = $(MAKE) BUILD=$(REL2_BUILD) FLOW_CONFIG=flow/config_2.mk RTL_FILES="$(LANE_ID_RTL_FILES)" \
+	TARGET_LIMITS="$(REL2_TARGET_LIMITS)" FLOORPLAN_CHECKS="$(REL2_FLOORPLAN_CHECKS)" ECO_HOLD_MARGIN=$(REL2_HOLD_MARGIN)
+
+.PHONY: rel2-synth rel2-place rel2-final rel2-eco rel2-checks signoff-2
+
+rel2-synth: $(LANE_ID_APPLIED)
+	$(REL2_MAKE) synth
+
+rel2-place: $(LANE_ID_APPLIED)
+	$(REL2_MAKE) place floorplan-check
+
+rel2-final: $(LANE_ID_APPLIED)
+	$(REL2_MAKE) final
+
+rel2-eco: $(LANE_ID_APPLIED)
+	$(REL2_MAKE) eco views
+
+rel2-checks:
+	$(REL2_MAKE) own-checks scan-enable buffer-census handoff
+
+signoff-2: rel2-eco
+	signoff run signoff/$(DESIGN)_2.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_2
+	$(MAKE) rel2-checks

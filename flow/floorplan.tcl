@@ -39,6 +39,12 @@ set margin [expr {4 * $row_height}]
 # the utilisation target holds for the routed block, so the cells are counted with the growth that trees and repair bring
 set growth $::env(FLOORPLAN_CELL_GROWTH)
 set core_target [expr {($cell_area * $growth + $macro_area) / $utilisation}]
+
+# spare cells come after placement, so their area is given
+if {[info exists ::env(FLOORPLAN_SPARE_AREA)]} {
+    set core_target [expr {($cell_area * $growth + $::env(FLOORPLAN_SPARE_AREA) + $macro_area) / $utilisation}]
+    utl::report "floorplan: $::env(FLOORPLAN_SPARE_AREA) um2 of spare cells counted"
+}
 set linear [expr {2 * $margin * (1 + $aspect)}]
 set constant [expr {4 * $margin * $margin - $core_target}]
 set die_estimate [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]

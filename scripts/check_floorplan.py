@@ -28,6 +28,10 @@ def read_config(path):
     settings = {}
     with open(path) as config:
         for line in config:
+            included = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+            if included:
+                settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
             match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -169,12 +173,18 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    parser.add_argument("--reference", help="an earlier layout whose ports must keep their edges, order and places")
+    parser.add_argument("--pin-tolerance", type=float, default=1.0,
+                        help="um a pin may lie from its scaled place in the reference")
+    parser.add_argument("--chain-spread", type=float,
+                        help="percent by which the longest chain may exceed its clock domain's mean")
     arguments = parser.parse_args()
 
     try:
         settings = read_config(arguments.config)
         masters, routing_layers = read_lefs(arguments.platform)
         layout = read_def(arguments.def_file)
+        reference = read_def(arguments.reference) if arguments.reference else None
     except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL: cannot read the inputs: {error}")
         return 1
@@ -216,13 +226,17 @@ def main():
 
     macros = {name: item for name, item in components.items() if masters[item["master"]]["class"].startswith("BLOCK")}
     cells = {name: item for name, item in components.items() if name not in macros}
+    spares = {name for name in cells if name.startswith("spare_")}
     macro_area = sum(area(item) for item in macros.values())
-    netlist_area = sum(area(item) for item in cells.values() if item["source"] not in ("TIMING", "DIST"))
+    netlist_area = sum(area(item) for name, item in cells.items()
+                       if item["source"] not in ("TIMING", "DIST") and name not in spares)
     placed_area = sum(area(item) for item in cells.values())
     # the target holds for the routed block: netlist cells count with the growth that the flow expects
     growth = float(settings.get("FLOORPLAN_CELL_GROWTH", 0))
     check(1.0 <= growth <= 1.3, f"flow cell growth setting {growth} is outside 1.0 to 1.3")
-    utilisation = 100.0 * (netlist_area * growth + macro_area) / core_area
+    spare_area = float(settings.get("FLOORPLAN_SPARE_AREA", 0))
+    check(spare_area > 0 or not spares, f"{len(spares)} spare cells, but the flow counts no spare area")
+    utilisation = 100.0 * (netlist_area * growth + spare_area + macro_area) / core_area
     placed_utilisation = 100.0 * (placed_area + macro_area) / core_area
     check(abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
           f"utilisation {utilisation:.2f}% is more than a point from 53%")
@@ -352,6 +366,49 @@ def main():
         if partner and pin.get("rect") and partner.get("rect"):
             check(pin["rect"][1] == partner["rect"][1], f"{name} and its ft_in bit are at different heights")
 
+    # ports on the reference's edges, in its order, at the same share of each edge
+    if reference:
+        old_die = reference["die"]
+
+        def edge_place(rect, outline, side):
+            if side in ("west", "east"):
+                return ((rect[1] + rect[3]) / 2 - outline[1]) / (outline[3] - outline[1])
+            return ((rect[0] + rect[2]) / 2 - outline[0]) / (outline[2] - outline[0])
+
+        def old_side(rect):
+            if rect[0] <= old_die[0]:
+                return "west"
+            if rect[2] >= old_die[2]:
+                return "east"
+            if rect[3] >= old_die[3]:
+                return "north"
+            return "south" if rect[1] <= old_die[1] else "inside"
+
+        old_pins = {name: pin for name, pin in reference["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        new_pins = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        check(set(old_pins) == set(new_pins), "ports differ from the reference layout")
+        order = {}
+        worst = 0.0
+        for name in sorted(set(old_pins) & set(new_pins)):
+            old, new = old_pins[name], new_pins[name]
+            if not old.get("rect") or not new.get("rect"):
+                continue
+            side = old_side(old["rect"])
+            if not check(side_of(new["rect"]) == side, f"port {name} left the {side} edge of the reference"):
+                continue
+            length = (die[3] - die[1]) if side in ("west", "east") else (die[2] - die[0])
+            offset = abs(edge_place(new["rect"], die, side) - edge_place(old["rect"], old_die, side)) * length / units
+            worst = max(worst, offset)
+            check(offset <= arguments.pin_tolerance,
+                  f"port {name} lies {offset:.2f} um from its place in the reference")
+            order.setdefault(side, []).append((edge_place(old["rect"], old_die, side),
+                                               edge_place(new["rect"], die, side), name))
+        for side, places in order.items():
+            old_order = [name for _, _, name in sorted(places)]
+            new_order = [name for _, _, name in sorted(places, key=lambda place: (place[1], place[0]))]
+            check(old_order == new_order, f"ports on the {side} edge are not in the reference's order")
+        print(f"ports against the reference: {len(new_pins)} ports, farthest {worst:.2f} um from its scaled place")
+
     # routing layers of any wiring already in the layout
     for layer in layout["wires"]:
         check(layer in routing_layers and routing_layers.index(layer) <= top_index, f"signal wiring on {layer}")
@@ -423,7 +480,7 @@ def main():
                 and components[functional[0][0]]["master"].startswith(("DFF", "SDF"))
                 and clock_root(functional[0][0]) == clock)
 
-    scan_flops = {name for name, item in components.items() if item["master"].startswith("SDF")}
+    scan_flops = {name for name, item in components.items() if item["master"].startswith("SDF") and name not in spares}
     on_chain = {}
     chains = 0
     for chain in range(SCAN_CHAINS):
@@ -462,13 +519,27 @@ def main():
     check(chains == SCAN_CHAINS, f"{chains} scan chains, not {SCAN_CHAINS}")
     loose = sorted(scan_flops - set(on_chain))
     check(not loose, f"{len(loose)} scan flops on no chain, such as {loose[:1]}")
+    spare_flops = [name for name, item in components.items() if item["master"].startswith("SDF") and name in spares]
+    check(not [name for name in spare_flops if name in on_chain], "a spare flop is on a chain")
     lengths = [list(on_chain.values()).count(chain) for chain in range(SCAN_CHAINS)]
+    spreads = []
+    for domain, members in (("lclk0", [0, 1]), ("lclk1", [2, 3]), ("lclk2", [4, 5]), ("lclk3", [6, 7]),
+                            ("cclk", list(range(2 * LANES, SCAN_CHAINS)))):
+        mean = sum(lengths[chain] for chain in members) / len(members)
+        spread = 100.0 * (max(lengths[chain] for chain in members) / mean - 1) if mean else 0.0
+        spreads.append(f"{domain} {spread:.1f}%")
+        if arguments.chain_spread is not None:
+            check(spread <= arguments.chain_spread,
+                  f"longest {domain} chain is {spread:.1f}% over its mean, above {arguments.chain_spread}%")
 
     print(f"die {die_width:.3f} x {die_height:.3f} um, core {(core[2] - core[0]) / units:.3f} x "
           f"{(core[3] - core[1]) / units:.3f} um")
     print(f"utilisation {utilisation:.2f}% of netlist cells with growth and macros, {placed_utilisation:.2f}% with taps "
           f"and repair cells ({len(cells)} cells, {len(macros)} macros)")
-    print(f"scan chains {chains}, lengths {min(lengths)} to {max(lengths)}, {len(on_chain)} scan flops")
+    print(f"scan chains {chains}, lengths {min(lengths)} to {max(lengths)}, {len(on_chain)} scan flops, "
+          f"longest over the domain's mean: {', '.join(spreads)}")
+    if spares:
+        print(f"spare cells {len(spares)}, {len(spare_flops)} of them flops, none on a chain")
     for failure in failures:
         print(f"FAIL: {failure}")
     print("floorplan check " + ("failed" if failures else "passed"))

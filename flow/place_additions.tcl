@@ -1,0 +1,1 @@
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
