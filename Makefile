@@ -303,7 +303,8 @@ targets:
 	$(call TARGET_FIGURES,slow,$(SLOW_LIBS))
 	$(call TARGET_FIGURES,fast,$(FAST_LIBS))
 	python3 scripts/targets_format.py --slow $(TARGETS_DIR)/slow.figures --fast $(TARGETS_DIR)/fast.figures \
-		--report $(TARGETS_DIR)/targets.txt --table $(TARGETS_DIR)/gray_pointers.rst $(addprefix --limit ,$(TARGET_LIMITS))
+		--report $(TARGETS_DIR)/targets.txt --table $(TARGETS_DIR)/gray_pointers.rst $(addprefix --limit ,$(TARGET_LIMITS)) \
+		$(TARGET_REPORTS)
 
 # arrival of the scan enable at every scan flop and clock gate, released from its constant
 # in each mode, at the slow corner
@@ -573,13 +574,14 @@ signoff-lane-id: $(LANE_ID_FINAL_DEF)
 # release 2.0: the release 1.1 sources, as make eco-rtl writes them, through the whole flow in a build
 # folder and settings of their own; the rules above serve it with these values
 REL2_BUILD := $(BUILD)/rel2
-REL2_TARGET_LIMITS := skew_ps=70 insertion_ps=300
+REL2_TARGET_LIMITS := skew_ps=70 insertion_ps=300 scan_enable_ps=1000 buffers=6364 spare_distance_um=25
+REL2_TARGET_REPORTS := --scan-enable $(REL2_BUILD)/scan_enable/report.txt --census $(REL2_BUILD)/census/census.txt
 # hold slack that the final repair keeps in hand at the ends that it pads
 REL2_HOLD_MARGIN := 8
 # the ports keep release 1.0's edges, order and places, and chains stay within 10% of their domain's mean
 REL2_FLOORPLAN_CHECKS := --reference $(PLACED_DEF) --chain-spread 10
 REL2_MAKE = $(MAKE) BUILD=$(REL2_BUILD) FLOW_CONFIG=flow/config_2.mk RTL_FILES="$(LANE_ID_RTL_FILES)" \
-	TARGET_LIMITS="$(REL2_TARGET_LIMITS)" FLOORPLAN_CHECKS="$(REL2_FLOORPLAN_CHECKS)" ECO_HOLD_MARGIN=$(REL2_HOLD_MARGIN)
+	TARGET_LIMITS="$(REL2_TARGET_LIMITS)" TARGET_REPORTS="$(REL2_TARGET_REPORTS)" FLOORPLAN_CHECKS="$(REL2_FLOORPLAN_CHECKS)" ECO_HOLD_MARGIN=$(REL2_HOLD_MARGIN)
 
 .PHONY: rel2-synth rel2-place rel2-final rel2-eco rel2-checks signoff-2
 
@@ -596,7 +598,8 @@ rel2-eco: $(LANE_ID_APPLIED)
 	$(REL2_MAKE) eco views
 
 rel2-checks:
-	$(REL2_MAKE) own-checks scan-enable buffer-census handoff
+	$(REL2_MAKE) scan-enable buffer-census
+	$(REL2_MAKE) own-checks handoff
 
 signoff-2: rel2-eco
 	signoff run signoff/$(DESIGN)_2.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_2

@@ -12,6 +12,9 @@ LIMITS = {
     "slvt_pct": 28.0,
     "gray_spread_ps": 250.0,
     "gray_delay_ps": 600.0,
+    "scan_enable_ps": None,
+    "buffers": None,
+    "spare_distance_um": None,
 }
 LANES = 4
 BITS = 7
@@ -43,6 +46,10 @@ def read_figures(path):
                     "earliest": float(words[5]),
                     "latest_pin": words[6],
                 }
+            elif kind == "spares":
+                figures["spares"] = (int(words[1]), int(words[2]))
+            elif kind == "spare_unit":
+                figures.setdefault("spare_units", {})[words[1]] = float(words[2])
             elif kind == "gray":
                 bit = {"bus": words[1], "lane": int(words[2]), "bit": int(words[3]), "source": words[4]}
                 if words[4] != "none":
@@ -79,7 +86,7 @@ def parse_limits(overrides):
         name, _, value = override.partition("=")
         if name not in limits or name in ("utilisation_pct", "aspect_ratio"):
             sys.exit(f"targets: no bound named {name} can be set")
-        if float(value) > limits[name]:
+        if limits[name] is not None and float(value) > limits[name]:
             sys.exit(f"targets: {name} = {value} would relax the specification's {limits[name]:g}")
         limits[name] = float(value)
     return limits
@@ -92,6 +99,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--limit", action="append", default=[])
+    parser.add_argument("--scan-enable", help="report of make scan-enable")
+    parser.add_argument("--census", help="table of make buffer-census")
     arguments = parser.parse_args()
     limits = parse_limits(arguments.limit)
     corners = {"SS": read_figures(arguments.slow), "FF": read_figures(arguments.fast)}
@@ -136,6 +145,43 @@ def main():
               tuple(f"{value:.1f} ps" for value in insertion), max(insertion) <= limits["insertion_ps"])
         judge(f"{clock} skew", f"<= {limits['skew_ps']:g} ps", tuple(f"{value:.1f} ps" for value in skew),
               max(skew) <= limits["skew_ps"])
+
+    if limits["spare_distance_um"] is not None:
+        count, flops = slow.get("spares", (0, 0))
+        units = slow.get("spare_units", {})
+        unit, distance = max(units.items(), key=lambda item: item[1]) if units else ("none", float("inf"))
+        judge(f"spare cells ({count}, {flops} flops), farthest unit {unit}",
+              f"<= {limits['spare_distance_um']:g} um", (f"{distance:.1f} um", ""),
+              count > 0 and distance <= limits["spare_distance_um"])
+
+    if arguments.scan_enable:
+        latest = None
+        reached = []
+        with open(arguments.scan_enable) as stream:
+            for line in stream:
+                words = line.split()
+                match = line.startswith("scan flops and clock gates reached:")
+                if match:
+                    reached.append((int(words[-3]), int(words[-1])))
+                elif len(words) == 9 and words[0] in ("cclk", "lclk0", "lclk1", "lclk2", "lclk3"):
+                    latest = max(latest or 0.0, float(words[3]))
+        if len(reached) != 2 or latest is None:
+            sys.exit(f"targets: {arguments.scan_enable} holds no arrival table of both modes")
+        limit = limits["scan_enable_ps"]
+        judge(f"scan_en arrival, {reached[0][0]} of {reached[0][1]} pins", "<= {:g} ps".format(limit) if limit else "-",
+              (f"{latest:.1f} ps", ""), all(a == b for a, b in reached) and (limit is None or latest <= limit))
+
+    if arguments.census:
+        inserted = None
+        with open(arguments.census) as stream:
+            for line in stream:
+                if line.startswith("inserted by the flow"):
+                    inserted = int(line.split()[4])
+        if inserted is None:
+            sys.exit(f"targets: {arguments.census} has no count of inserted buffers")
+        limit = limits["buffers"]
+        judge("inserted buffers (census)", f"<= {limit:g}" if limit else "-", (str(inserted), ""),
+              limit is None or inserted <= limit)
 
     buses = {name: gray_buses(corner) for name, corner in corners.items()}
     gray_rows = []

@@ -178,4 +178,44 @@ foreach stage [get_cells -quiet {u_buffer*.gen_*_sync*.u_sync.stage[0]*}] {
     puts $figures [format "gray %s %d %d %s %s %s %.1f %.1f %.1f %s %s" $bus $lane $bit $expected $from $to \
         $late $early [expr {$late - $launch}] [get_full_name $source] $stage_name]
 }
+
+# spare cells, and the farthest register of each unit from its nearest spare
+set spares {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend spares [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr spare_flops
+    }
+}
+puts $figures "spares [llength $spares] $spare_flops"
+set places [lsort -unique $spares]
+set farthest {}
+if {[llength $places]} {
+    foreach inst [$block getInsts] {
+        if {![regexp {^(u_[a-z_]+[0-9]*)\.} [$inst getName] -> unit] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach place $places {
+            set distance [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {![dict exists $farthest $unit] || [dict get $farthest $unit] < $nearest} {
+            dict set farthest $unit $nearest
+        }
+    }
+}
+dict for {unit distance} $farthest {
+    puts $figures [format "spare_unit %s %.1f" $unit [expr {$distance / $dbu}]]
+}
 close $figures
