@@ -919,3 +919,590 @@ its second stage. Each chain ends in a buffer of its own that drives
 ``scan_out``. Every clock gate takes ``scan_en`` as its test enable, and
 ``scan_en`` is distributed through a buffer tree. In the ``shift`` mode all
 five clocks run at 10 ns with ``scan_mode`` and ``scan_en`` at 1.
+
+Release 2.0
+-----------
+
+Release 2.0 builds the function of release 1.1, the RTL of ``rtl/`` with
+``eco/lane_id_rtl.patch`` applied, through the whole flow as the block's next
+full build. It runs as a flow variant with a work folder and a settings file
+of its own, and ``signoff/accentor_ilv_2.toml`` signs it off. Scripts that
+release 1.0 also runs take the values of release 2.0 from variables whose
+defaults are those of release 1.0, so release 1.0 still rebuilds byte for byte
+and release 1.1 still builds on it. Release 2.0 keeps the floorplan, pins,
+power grid and clock structure described above, in an outline sized for the
+larger netlist. As a full build it also places the table clock gates with the
+tree, recovers buffers, carries spare cells for later metal-only changes and
+gives ``scan_en`` a designed tree, none of which the release 1.1 ECO could do.
+
+The release 2.0 figures below are budgets and estimates, set before its first
+layout against the routed release 1.0 block (run record ``r05_closure``) and
+the release 1.1 ECO (run record ``r06_lane_id``).
+
+Outline of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline keeps the rule of release 1.0: 53% utilisation of the routed
+block (cells, taps and macros over the core) in a die exactly twice as tall as
+it is wide. The routed release 1.1 block gives the expected size, and the
+floorplan script's own sizing gives nearly the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Basis
+   * - Cells of the routed release 1.1 block
+     - 10,172 um2
+     - sign-off, run record ``r06_lane_id``
+   * - Taps
+     - 187 um2
+     - routed block, run record ``r05_closure``
+   * - Macros
+     - 8,097 um2
+     - macro LEF
+   * - Core at 53%
+     - (10,172 + 187 + 8,097) / 0.53 = 34,824 um2
+     - 
+   * - Die for that core
+     - 133.596 x 267.192 um (35,696 um2)
+     - rows and sites as the floorplan script rounds them
+   * - Cells at synthesis, scan flops included
+     - 9,239 + 239 + 33 = 9,511 um2 (estimate)
+     - release 1.0 (run record ``r05_closure``), the 239 um2 that synthesis
+       of the release 1.1 RTL adds (Accentor-ILV specification, Size budget
+       of release 1.1), and the scan flops of its 452 new registers
+   * - Spare cells with their tie cells
+     - 41 um2
+     - Spare cells, below
+   * - Core target of the floorplan script
+     - (9,511 x 1.09 + 41 + 8,097) / 0.53 = 34,916 um2
+     - growth of 1.09, run record ``r05_closure``
+   * - Die from the script
+     - 133.758 x 267.516 um (35,782 um2), core 131.598 x 265.140 um
+     - estimate
+   * - Limit
+     - 35,900 um2
+     - the specification's limit, frozen at RTL freeze
+
+The floorplan script sizes the core from the synthesised netlist with the
+growth of 1.09 measured on release 1.0 and adds the area of the spare cells
+without growth, because no repair touches them. The die stays inside the
+specification's 35,900 um2 as long as the synthesised cell area stays below
+about 9,577 um2, 0.7% above the estimate. Above that the script stops. The
+outline is about 0.9% wider and taller than release 1.0's. With fewer
+inserted buffers than release 1.0 (Cells and inserted buffers of release 2.0,
+below), the routed utilisation will read slightly below 53%, well within the
+point of the target.
+
+Pins of release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+Every port stays on the same edge, in the same order and at the same relative
+position as in release 1.0 (Pins, above). Each pin lies at the same fraction of
+its edge's length as in release 1.0, on the nearest track of its layer, so the
+top sees no change but the larger outline. The ``[frozen]`` table of
+``signoff/accentor_ilv_2.toml`` checks the ports and the pin order against the
+routed release 1.0 layout. The floorplan check compares the relative position
+of every pin with release 1.0's. On the taller edges the 416 feedthrough bits
+lie 0.63 to 0.68 um apart.
+
+Columns of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The columns are those of release 1.0 (Columns, above). The widths at the west
+edge and the bank column's distance from the east edge are kept, so the extra
+width goes to the read and crossbar column. The positions below are for the
+core that the script is expected to give (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x (um)
+     - Width (um)
+     - Release 1.0 width (um)
+   * - Lane strip
+     - 1.08 to 17.98
+     - 16.9
+     - 16.9
+   * - Buffer macros
+     - 17.98 to 26.34
+     - 8.36
+     - 8.36
+   * - Read and crossbar
+     - 26.34 to 84.40
+     - 58.06
+     - 56.82
+   * - Banks
+     - 84.40 to 117.65
+     - 33.25
+     - 33.25
+   * - East channel
+     - 117.65 to 132.68
+     - 15.03
+     - 15.03
+
+A band is 265.14 / 4 = 66.29 um tall, and the gap between the north and south
+banks is 265.14 - 187.2 = 77.9 um (release 1.0: 72 um). The lookup logic of
+release 1.1 (the table, the entry select, the taken bits with their
+comparator and the lookup control) belongs in the read column at mid-height,
+between the register files and the banks, next to the configuration port and
+the deskew control that it joins. The release 1.1 ECO put it there (run record
+``r06_lane_id``). As for every other unit, no region or fence holds it, and
+timing-driven placement is expected to put it beside the cells it connects to.
+
+Cells and inserted buffers of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer census (Inserted buffers, above) sorts the buffers that the flow
+inserts by cause. The project's target for release 2.0 is no more inserted
+buffers than release 1.0's 6,364, class by class in the census. Where a margin
+of the section Margins of release 2.0 needs more cells than this target allows,
+the margin wins, and the report lists the count with its cause.
+
+The routed release 1.0 block has 581 buffers and inverters between the
+``scan_en`` port and its 14,312 SE pins. The census counts 365 of them, named
+by slew repair, as slew, capacitance and fanout repair, and the other 216,
+named by rebuffering, as setup repair. The section Inserted buffers above
+gives the first figure, and the Accentor-ILV specification, Size budget, the
+sum of both. The table below takes the tree out of both classes, so that
+setup repair of release 1.0 on data paths is 418 - 216 = 202 buffers and slew
+repair outside the tree 1,518 - 365 = 1,153.
+
+.. list-table:: Cells by class (census and routed netlist of run records
+   ``r05_closure`` and ``r06_lane_id``)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - Release 1.1
+     - Release 2.0 budget
+     - Reason for the budget
+   * - Logic, tie cells and scan output buffers
+     - 41,622
+     - 42,525
+     - about 42,450
+     - release 1.0's and the 825 cells that synthesis of the release 1.1 RTL
+       adds besides flops and clock gates (estimate)
+   * - Flops
+     - 14,365
+     - 14,817
+     - 14,817
+     - the release 1.1 RTL
+   * - Clock gates
+     - 36
+     - 52
+     - 52
+     - the release 1.1 RTL
+   * - Clock tree buffers, macro clock buffers included (not counted as
+       inserted)
+     - 509
+     - 509
+     - about 540
+     - two buffers behind each of the 16 table gates, as release 1.0 has 72
+       behind its 36 (estimate)
+   * - Port buffers
+     - 1,706
+     - 1,706
+     - 1,706
+     - one for nearly every port bit, with the ports unchanged
+   * - Slew, capacitance and fanout repair outside ``scan_en``
+     - 1,153
+     - 1,302
+     - 1,180
+     - release 1.0's share, 2.1% of the units' cells, for the 1,293 new
+       cells, which are now placed beside their loads and not in free sites
+       (estimate)
+   * - ``scan_en`` tree
+     - 581
+     - 584
+     - about 320
+     - a designed tree of about 50 SE pins a leaf buffer (estimate)
+   * - Setup repair on data paths
+     - 202
+     - 202
+     - 300
+     - 20 ps kept in hand at the clock and route stages, about 100 more than
+       at 5 ps (estimate)
+   * - Hold, functional paths
+     - 20
+     - 20
+     - 20
+     - 15 ps of hold margin at the clock and route stages, as in release 1.0
+   * - Hold, shift paths
+     - 71
+     - 102
+     - 71
+     - the table's flops join the chains in clock-leaf order with the rest
+   * - Hold, macro inputs
+     - 2,126
+     - 2,128
+     - 2,126
+     - fixed, because the macro clock pins keep the 45 ps lead of release 1.0
+   * - Hold, ports
+     - 505
+     - 508
+     - about 120
+     - the first feedthrough stage clocked at the mean arrival, and about 20
+       cells for the final ECO's 8 ps margin (estimate)
+   * - Inserted by the flow in all
+     - 6,364
+     - 6,552
+     - about 5,840
+     - 
+   * - Spare cells and their tie cells
+     - 
+     - 
+     - 352
+     - Spare cells of release 2.0, below
+   * - Placed cells besides taps and fill
+     - 62,896
+     - 64,455
+     - about 64,050
+     - 
+
+In the census of release 2.0 the designed ``scan_en`` tree forms a class of
+its own. The census classes of release 1.0 then fall as follows: slew,
+capacitance and fanout repair from 1,518 to 1,180, setup repair from 418 to
+300 and hold at ports from 505 to about 120, while port buffers, functional
+hold, shift hold and macro-input hold stay at release 1.0's counts.
+
+The 2,126 hold cells at macro inputs are a fixed class. Each macro clock
+buffer already moves up its tree until the macro is clocked 45 ps early at SS
+(Clocks, above), which takes what clock arrival can give, and each further
+picosecond of lead would come off setup into the macros. The recovery
+therefore comes from two classes. Of the 505 hold cells at ports in release
+1.0, 444 sit at ``ft_in`` before the first feedthrough stage, which is
+clocked about 20 ps after the mean arrival that the port budgets count from,
+and 51 at ``cfg_in_data`` (buffer census, run record ``r05_closure``). Release
+2.0 clocks the first stage at the mean arrival, so that most ``ft_in`` bits
+need no delay beyond their port buffer. The designed ``scan_en`` tree replaces
+the string of 581 buffers that repair built.
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 carries 320 spare cells, 0.5% of the placed cells, for
+metal-only changes of a few tens of cells once the base layers are made. They
+stand in 32 groups of ten, each with a tie cell of its own. The mix follows
+what such changes need:
+
+* A state machine fix (a missing or wrong transition) takes a few NAND2 and
+  NOR2 terms for the new condition, an AO22 to merge it into the next-state
+  input, and now and then a flop for a new state bit.
+* A missed enable takes a 2:1 hold multiplexer in front of each affected flop.
+  The kit has no multiplexer cell, so an AO22x1 with an inverter on the select
+  serves as one, or a NAND2 or NOR2 gates an existing enable.
+* An inverted polarity takes one inverter, the most frequent single fix.
+  Inverters also serve the multiplexer selects, so every group has two.
+* A widened compare takes an XOR2 for each added bit and a NAND2 or NOR2 to
+  merge it into the existing reduction, and a flop where the compared value is
+  registered.
+* A buffer drives a rewired net over the distance from its group, or delays a
+  short new path for hold.
+
+.. list-table:: One group of spare cells
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 0.117
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 0.131
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 0.175
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - 0.102
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 0.365
+   * - ``TIELOx1_ASAP7_75t_R``, the group's tie cell
+     - 1
+     - 0.044
+   * - Group
+     - 11
+     - 1.283
+   * - Block, 32 groups
+     - 320 spare cells and 32 tie cells
+     - 41.1
+
+The groups stand on a grid of four columns and eight rows at about 33 um
+pitch over the core (131.6 / 4 and 265.1 / 8), each 16.5 um from the core's
+edges at the outside. No point of the core then lies more than 23.3 um from
+a grid point, and every unit has a group within about 20 um of its cells. A
+change of a few tens of cells draws on the three or four groups around the
+unit. A grid point that falls on a macro moves to the nearest free rows.
+The points of the west column fall just inside the lane strip, beside the
+register files. Those of the east column that lie over a bank move into the
+east channel, while the two at mid-height stay in the bank gap.
+
+The floorplan stage places and fixes every group before global placement, and
+the groups are kept out of repair, so that no repair sizes, moves or removes a
+spare cell. Every spare cell is named ``spare_*`` (for example
+``spare_07_xor0``), and the spare cells count in utilisation.
+
+Every logic input of a group is tied low through the group's tie cell, so a
+change cuts only the tie wire of the pins it uses, and every output is left
+open. A flop whose clock is tied is an unclocked register to the constraint
+checks, and on a chain its output would drive the next scan input. Each spare
+flop is therefore clocked from the nearest leaf of the clock that serves most
+registers within 20 um of its group, which is the clock of the unit it would
+serve. Its data, scan input and scan enable are tied low, and it stays off the
+chains. The tree builder takes it as one more sink, so it counts in that
+tree's skew and insertion. The hand-off lists every spare cell with its
+name, cell, place and orientation, and for a flop its clock.
+
+Scan enable of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 ``scan_en`` reached its last SE pin 1,824 ps after its port at
+SS, through a string of buffers and inverters that repair built (run record
+``r05_closure``). Release 2.0 builds a tree by script after the scan stitch and
+before the clock stage: a trunk from the north port, branch buffers, and leaf
+buffers that each drive about 50 SE pins of one region, about 320 cells in all
+(estimate). Its sinks are the SE pins of the 14,728 scan flops and the 52
+clock gates. Spare flops have their SE tied and are not sinks. The tree is
+kept out of repair, so that neither slew repair with the case constant
+lifted nor the rebuffering of setup repair rebuilds it, and each leaf is sized
+within the slew limit that sign-off checks in both modes.
+
+Every SE pin must see the enable within 1.0 ns of the port at SS, with 5% OCV
+and the extracted parasitics, as ``make scan-enable`` measures it. The
+integration notes give the capture window from that measurement, as they do
+for release 1.0.
+
+Scan of release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+The chains keep the split of release 1.0: sixteen chains, each inside one
+clock domain, two for each lane clock and eight for ``cclk``. The 452 flops
+of release 1.1, the table's 384 among them, are ``cclk`` flops and join the
+``cclk`` chains. They are stitched in regions and ordered by clock leaf with
+the other flops, as release 1.0 does (Scan, above). Spare flops and reset
+synchroniser flops stay off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Mean of the domain
+   * - 0 to 7
+     - ``lclk0`` to ``lclk3``, two chains each
+     - 794 and 795
+     - 794.5
+   * - 8 to 15
+     - ``cclk``
+     - 1,046 or 1,047 (8,372 flops)
+     - 1,046.5
+
+The longest chain of each domain may be at most 10% over the mean of its
+domain. A load takes 1,047 shifts, 10.5 us at 100 MHz.
+
+Clocks of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in release 1.0 (Clocks, above). The macro clock pins
+are taken off their nets before the build and hung on their trees after it,
+and each macro clock buffer moves up its tree for as long as the macro stays
+within the 45 ps lead of release 1.0. The sixteen table clock gates of release
+1.1 are placed by global placement with their flops, and the tree builder
+balances them like every other clock gate. Release 1.1 joined each of them to
+a net one level above the leaves after the tree was built (run record
+``r06_lane_id``), which made a table flop the latest ``cclk`` sink.
+
+The project's own targets for release 2.0 are tighter than the specification's
+limits. The targets report judges them on the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.0
+     - Release 1.0 (``r05_closure``)
+     - Release 1.1 (``r06_lane_id``)
+     - Specification's limit
+   * - Skew at SS, every clock, macro lead included
+     - at most 70 ps
+     - 61.2 ps (``cclk``), at most 52.8 ps (lane clocks)
+     - 77.0 ps (``cclk``), at most 53.1 ps (lane clocks)
+     - 80 ps
+   * - Insertion at SS, every clock
+     - at most 300 ps
+     - 265.9 ps
+     - 282.4 ps
+     - 350 ps
+   * - Lead of the macro clock pins at SS
+     - 45 ps
+     - 45 ps
+     - 45 ps
+     - 
+   * - Gray pointer buses, spread and delay at SS and FF
+     - within 250 ps and 600 ps
+     - at most 76.7 ps and 144.2 ps
+     - at most 89.1 ps and 147.9 ps
+     - 250 ps and 600 ps
+
+Margins of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/accentor_ilv_2.toml`` sets two goals: setup slack at SS in ``func``
+of at least +50 ps and hold slack at FF of at least +5 ps. Sign-off has read
+hold at FF of +2.7 and +7.9 ps (run record ``r04_signoff``), +6.2 ps (run
+record ``r05_closure``) and +3.6 ps (run record ``r06_lane_id``), and setup of
++63.0 ps on release 1.0 and +37.1 ps on release 1.1. Release 1.0 repairs setup
+with 5 ps and hold with 15 ps in hand at the clock and route stages, and its
+final ECO repairs hold only below 0 ps. The repair margins of release 2.0 are
+set from the measured difference between the flow and the sign-off.
+
+.. list-table:: Worst slack by stage of the flow (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0, setup at SS
+     - Release 1.0, hold at FF
+     - Release 1.1, setup at SS
+     - Release 1.1, hold at FF
+   * - Clock stage, after repair
+     - +27.7
+     - +14.9
+     - 
+     - 
+   * - Global route, after repair
+     - +45.2
+     - +15.0
+     - 
+     - 
+   * - ECO placement of release 1.1, after repair, before the route
+     - 
+     - 
+     - +59.5
+     - +0.2
+   * - Routed, before the final ECO
+     - +56.5
+     - +10.1
+     - -10.0
+     - +1.4
+   * - Final ECO, after repair
+     - +56.5 (no end below 0 ps)
+     - +10.1
+     - +21.8
+     - +5.3
+   * - Final report
+     - +56.5
+     - +10.1
+     - +21.2
+     - +4.5
+   * - Sign-off
+     - +63.0
+     - +6.2
+     - +37.1
+     - +3.6
+
+The release 1.0 figures come from the stage reports of the layout of run
+record ``r05_closure``, which run record ``r06_lane_id`` rebuilt byte for
+byte, and the release 1.1 figures from the lane identification stage, the
+final ECO and the final report of run record ``r06_lane_id``.
+
+Sign-off reads hold lower than the flow. To see where, the routed database of
+run record ``r05_closure`` was timed again at FF with the flow's extraction and
+constraints and compared with sign-off end by end. Port budgets count from the
+register whose clock arrival is nearest the mean (Timing budgets, above). The
+flow chose that register at the clock stage, on the parasitics of placement,
+while sign-off chooses it on the routed extraction, and the two differ. Timed
+from sign-off's registers, the port ends lose about as much as the internal
+ones.
+
+.. list-table:: Hold lost from the flow to sign-off at the same end, for the
+   ends that the flow reads below 16 ps (run record ``r05_closure``)
+   :header-rows: 1
+
+   * - Ends
+     - Count
+     - Median loss (ps)
+     - Largest loss (ps)
+   * - Internal
+     - 12
+     - 0.4
+     - 1.4
+   * - ``ft_in`` and ``cfg_in_data``, from the flow's registers
+     - 78
+     - 3.4 to 3.8
+     - 4.9
+   * - ``ft_in`` and ``cfg_in_data``, from sign-off's registers
+     - 150
+     - 0.3 to 0.7
+     - 1.7
+
+The worst end at sign-off, ``cfg_in_data[17]``, read +10.9 ps in the flow
+and +6.2 ps at sign-off. Release 1.1 lost 1.7 ps between its worst ends, +5.3
+ps after the final ECO and +3.6 ps at sign-off.
+
+Sign-off reads setup higher than the flow. At the worst end of release 1.0
+(``u_buffer3.rd_fill[6]``) the flow's final figure was +56.5 ps and
+sign-off's +63.0 ps. Release 1.1 gained 15.3 ps from its final ECO to
+sign-off, and run 2 of run record ``r03_clock_route`` gained 16.0 ps. The
+clock stage of release 1.0 read its worst end at +27.7 ps, 35.3 ps below
+sign-off's worst.
+
+.. list-table:: Repair margins of release 2.0
+   :header-rows: 1
+
+   * - Stage
+     - Setup kept in hand
+     - Hold kept in hand
+     - Release 1.0
+   * - Clock and global route
+     - 20 ps
+     - 15 ps
+     - 5 ps and 15 ps
+   * - Final ECO
+     - 0 ps
+     - 8 ps, at ends below it only
+     - 0 ps and 0 ps
+
+The final ECO of release 2.0 first reads the constraints again on its
+extracted parasitics, so that the port budgets count from the registers that
+sign-off would choose. It then repairs hold at every end that it reads below
+8 ps at FF, and leaves the others as routed. An end that the repair leaves
+short gets a delay cell at its pin, as in release 1.0. The 8 ps are the goal of
+5 ps, the largest measured loss of 1.7 ps, and 1.3 ps towards a top that times
+the block flat. A flat top reads hold at the block's input ports 4 to 6 ps
+lower than the block alone (estimate), because the 5% early and late derates
+then apply to the 40 to 60 ps of clock path at FF that the top's register and
+the block's port register no longer share. Internal ends do not see this,
+since both registers of an internal path share the clock path down to the
+block's pin. The block keeps 1.3 ps of it at the worst end and about 2.5 ps
+at a typical one. The rest, about 3 to 5 ps, is left to the top, and the
+integration notes of release 2.0 state it. Without the constraints read again,
+the port ends would need a margin of about 10 ps. On the release 1.0 layout,
+timed from sign-off's registers, 8 ends read below 8 ps, all of them at ports
+(14 below 9 ps and 26 below 10 ps), so the budget allows about 20 hold cells
+for this margin.
+
+Setup repair keeps 20 ps in hand at the clock and route stages. On release 1.0
+the clock stage's worst end read 35.3 ps below sign-off's worst, so 20 ps
+there points to about 55 ps at sign-off, 5 ps above the goal, which allows
+for a gain smaller than the one measured once. The repair of release 1.0 at
+5 ps already lifted its worst end to +27.7 ps, mostly by sizing, so the
+extra cost is the ends between 5 and 20 ps that sizing alone leaves, about
+100 buffers (estimate). The hold margin of these stages stays at
+15 ps, which left every internal end of release 1.0 at +14.1 ps or more at
+sign-off, so the final ECO's hold margin acts mostly at ports. The final ECO
+keeps no setup margin. A final figure below about +44 ps at SS, 6.5 ps under
+the goal, marks a layout that is likely to miss the goal at sign-off.

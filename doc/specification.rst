@@ -831,3 +831,80 @@ of the release 1.0 logic that the change replaced. With the repair, hold and
 slew buffers of the layout, the routed block holds 1,559 cells more than
 release 1.0, 0.6% over this budget, and its utilisation reads 53.9%. Run
 record ``r06_lane_id`` gives the routed counts.
+
+Release 2.0: the release 1.1 function as a full build
+-----------------------------------------------------
+
+Release 2.0 has exactly the function of release 1.1, the RTL of ``rtl/`` with
+``eco/lane_id_rtl.patch`` applied, and builds it through the whole flow as the
+block's next full build instead of as an ECO. Ports, registers, rates,
+latency and the bench are those of release 1.1, and its sign-off runs the
+same nineteen bench runs. ``signoff/accentor_ilv_2.toml`` signs it off, with
+goals of at least +50 ps of setup slack at SS in ``func`` and +5 ps of hold
+slack at FF. Releases 1.0 and 1.1 stay as they are and still rebuild. The
+Accentor-ILV floorplan and clocking, Release 2.0, describes its outline, spare
+cells, buffer budget, ``scan_en`` tree, clocks and repair margins.
+
+Size budget of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is sized as release 1.0 was, for 53% utilisation of the routed
+block (cells, taps and macros over the core) in a die twice as tall as wide.
+The routed release 1.1 block holds 10,172 um2 of cells, 187 um2 of taps and
+8,097 um2 of macros (run record ``r06_lane_id``), which at 53% need a core of
+34,824 um2 and a die of 133.596 x 267.192 um (35,696 um2). The floorplan
+script sizes the core from the synthesised netlist with the growth of 1.09
+measured on release 1.0 (run record ``r05_closure``) and adds the 41 um2 of
+spare cells without growth. With an estimated 9,511 um2 of cells at synthesis,
+scan flops included, it gives a die of 133.758 x 267.516 um (35,782 um2),
+inside the specification's 35,900 um2. A synthesised area above about
+9,577 um2 would exceed that limit, and the script would stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Release 1.0 (``r05_closure``)
+     - Release 1.1 (``r06_lane_id``)
+     - Release 2.0 budget
+   * - Logic, tie cells and scan output buffers
+     - 41,622
+     - 42,525
+     - about 42,450
+   * - Flops
+     - 14,365
+     - 14,817
+     - 14,817
+   * - Clock gates
+     - 36
+     - 52
+     - 52
+   * - Clock tree buffers
+     - 509
+     - 509
+     - about 540
+   * - Inserted by the flow (buffer census)
+     - 6,364
+     - 6,552
+     - about 5,840
+   * - Spare cells and their tie cells
+     - 
+     - 
+     - 352
+   * - Placed cells besides taps and fill
+     - 62,896
+     - 64,455
+     - about 64,050
+   * - Utilisation
+     - 53.0%
+     - 53.9%
+     - 53.0% (estimate)
+
+The release 2.0 figures are estimates made before its first layout. The
+spare cells are 0.5% of the placed cells and count in utilisation. The flow's
+inserted buffers are budgeted class by class against release 1.0's 6,364 in
+the Accentor-ILV floorplan and clocking, Release 2.0. The 2,126 hold cells at
+macro inputs stay, because the macro clock pins keep their lead of 45 ps. The
+recovery comes from the hold cells at the feedthrough input and from a
+designed ``scan_en`` tree of about 320 buffers, which replaces the 581 that
+repair built.
