@@ -167,6 +167,9 @@ rebuild repeats; release 1.1 figures come from the ECO build of the clean run
    * - Nets routed again (frozen check)
      - 
      - 5,174
+   * - Signal wire, clock nets included (record check)
+     - 510,608 um
+     - 596,861 um (+16.9%)
    * - Placed cells besides taps and fill
      - 62,896
      - 64,455
@@ -214,61 +217,96 @@ release's ``u_gearbox1.line_data[168]`` at 205.4 ps (early derate). The
 table's gates drive their flops with at most 47 ps of clock slew at SS, and
 their flops are clocked from 258.9 to 282.4 ps.
 
-Gray pointer buses, spread and delay in ps (targets report):
+The Gray pointer buses below, in ps, come from the Gray tables that the targets
+report wrote for each release in the clean build of commit 60f71cc. Every bus
+meets the specification's 250 ps of spread and 600 ps of delay at both corners
+in both releases. The widest spread of release 1.1 is 89.1 ps (read pointer 1
+at SS) and its longest delay 147.9 ps (read pointer 2 at SS).
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
-     - 1.0 SS
-     - 1.1 SS
-     - 1.0 FF
-     - 1.1 FF
-   * - Gray pointer buses
-     - 250, ps,
-     - 250, ps,
-     - delay, 600
-     - delay, 600
-   * - write pointer 0
-     - 65.3, 131.1
-     - 65.1, 131.0
-     - 29.5, 60.2
-     - 29.4, 60.2
-   * - read pointer 0
-     - 69.3, 136.8
-     - 78.6, 141.5
-     - 32.7, 62.8
-     - 36.8, 64.8
-   * - write pointer 1
-     - 58.6, 127.8
-     - 64.1, 134.7
-     - 25.1, 58.5
-     - 27.3, 61.5
-   * - read pointer 1
-     - 74.7, 144.2
-     - 89.1, 147.7
-     - 35.5, 65.8
-     - 41.8, 67.5
-   * - write pointer 2
-     - 68.9, 137.8
-     - 70.3, 139.2
-     - 29.8, 63.0
-     - 30.4, 63.6
-   * - read pointer 2
-     - 76.7, 142.9
-     - 76.1, 147.9
-     - 35.6, 65.1
-     - 35.7, 67.2
-   * - write pointer 3
-     - 67.3, 134.7
-     - 67.1, 134.5
-     - 29.3, 61.3
-     - 29.3, 61.3
-   * - read pointer 3
-     - 72.1, 143.3
-     - 73.2, 144.4
-     - 34.2, 65.8
-     - 34.4, 66.0
+     - SS spread 1.0
+     - SS spread 1.1
+     - SS delay 1.0
+     - SS delay 1.1
+     - FF spread 1.0
+     - FF spread 1.1
+     - FF delay 1.0
+     - FF delay 1.1
+   * - Write pointer 0
+     - 65.3
+     - 65.1
+     - 131.1
+     - 131.0
+     - 29.5
+     - 29.4
+     - 60.2
+     - 60.2
+   * - Read pointer 0
+     - 69.3
+     - 78.6
+     - 136.8
+     - 141.5
+     - 32.7
+     - 36.8
+     - 62.8
+     - 64.8
+   * - Write pointer 1
+     - 58.6
+     - 64.1
+     - 127.8
+     - 134.7
+     - 25.1
+     - 27.3
+     - 58.5
+     - 61.5
+   * - Read pointer 1
+     - 74.7
+     - 89.1
+     - 144.2
+     - 147.7
+     - 35.5
+     - 41.8
+     - 65.8
+     - 67.5
+   * - Write pointer 2
+     - 68.9
+     - 70.3
+     - 137.8
+     - 139.2
+     - 29.8
+     - 30.4
+     - 63.0
+     - 63.6
+   * - Read pointer 2
+     - 76.7
+     - 76.1
+     - 142.9
+     - 147.9
+     - 35.6
+     - 35.7
+     - 65.1
+     - 67.2
+   * - Write pointer 3
+     - 67.3
+     - 67.1
+     - 134.7
+     - 134.5
+     - 29.3
+     - 29.3
+     - 61.3
+     - 61.3
+   * - Read pointer 3
+     - 72.1
+     - 73.2
+     - 143.3
+     - 144.4
+     - 34.2
+     - 34.4
+     - 65.8
+     - 66.0
 
 Sign-off of release 1.1
 -----------------------
@@ -313,6 +351,261 @@ netlist and with the RTL was compared with ``scan_en`` and ``scan_mode`` at 0;
 measured 129.7 mW at the workload and 372 cycles of busy in the sustained
 table-mode run (estimates: typical-only macro views).
 
+Worst paths of release 1.1
+--------------------------
+
+The worst paths below are those of the sign-off run on the clean build of
+commit 60f71cc, from its timing reports of the functional mode (setup at SS,
+hold at FF). An own timing session on the same database, SPEF, Liberty views
+and constraints, with the input pins shown, gave the same two slacks to
+0.01 ps and split each path into cell and wire delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Start point
+     - End point
+     - Slack
+     - Limited by
+   * - Setup at SS
+     - ``u_deskew.lookup_entry[1]``
+     - ``u_config.response_data[21]``
+     - +37.1 ps
+     - Flop and eleven gates of the table read (703.2 ps), slowed by the load
+       of long wires, and 42.1 ps of clock skew
+   * - Hold at FF
+     - ``u_buffer1.read_register[27]``
+     - ``u_config.gen_table[10].unique_marker[22]``, scan input
+     - +3.6 ps
+     - 28.3 ps of clock skew against a path of one flop
+
+Both paths run through logic that release 1.1 added. The worst paths of
+release 1.0 were
+``u_buffer3.gen_write_sync[5].u_sync.stage[2]`` to ``u_buffer3.rd_fill[6]``
+(+63.0 ps) and ``cfg_in_data[17]`` to ``u_config.request_word[17]``
+(+6.2 ps).
+
+.. code-block:: text
+
+   Startpoint: u_deskew.lookup_entry[1]$_DFFE_PP_
+   Endpoint: u_config.response_data[21]$_DFFE_PP_
+                       0.0458    0.0021    0.2738 ^ u_deskew.lookup_entry[1]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_SL)
+        1   16.7147    0.1557    0.0846    0.7887 v lane_id__076945_/Y (AND4x1_ASAP7_75t_L)
+        2    2.2343    0.0296    0.1038    0.8924 v lane_id__076946_/Y (OA211x2_ASAP7_75t_L)
+                                           1.0138   data arrival time
+                       0.0391    0.0024    1.1008 ^ u_config.response_data[21]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                           0.0371   slack (MET)
+
+The setup path runs from the lookup's entry counter through the entry select
+that the lookup shares with register reads, a 16:1 select of the 24-bit table
+entries, into the read value that ``u_config.response_data`` captures. From the
+launch clock pin to the D pin it takes 739.9 ps: 703.2 ps in the flop and
+eleven gates, and 36.7 ps of wire delay. The wire shows mostly as load. The
+counter at (61, 95) um drives a 67.6 um net up to the select's decode at (51,
+143), the decode drives a 64.5 um net back down to a load buffer at (55, 93)
+with 14 loads on 38.4 um, and an ``AND4x1`` at (53, 92) drives 69.3 um to the
+read logic at (91, 122) beside the configuration port. That gate sees 16.7 fF
+and leaves a 156 ps slew, so it and the ``OA211x2`` behind it take 175 ps. The
+launch flop is clocked at 273.8 ps from a late leaf (``clkbuf_leaf_145_cclk``)
+and the capture flop at 219.3 ps, so the skew costs 54.5 ps, of which the
+common path gives back 12.4 ps.
+
+The hold path is a scan link of the ECO's stitching. Buffer 1's read register
+drives the scan input of a table flop about 1 um away through 2.1 um of wire,
+so the data delay is the flop's own 37.3 ps. ``scan_en`` is held at 0 in the
+functional mode, but the scan input's hold check is still timed. The table
+flop's clock passes the entry's ``ICGx8DC`` gate, which joins the core tree at
+``clkbuf_5_21__f_cclk`` one level above the leaves, and arrives at 149.7 ps.
+The read register's clock passes the buffer's read gate and its own two buffers
+from ``clkbuf_leaf_2_cclk`` and arrives at 121.3 ps. Against the 37.3 ps stand
+28.3 ps of skew, less 9.7 ps of common path, plus 10 ps of uncertainty and 5.1
+ps of hold time, which leaves 3.6 ps. The ECO stage's own timing after its
+repair read 5.3 ps of hold at FF.
+
+Signal wire
+-----------
+
+The record check of the clean build reads 510,608 um of signal wire in
+release 1.0 and 596,861 um in release 1.1, 86,253 um (16.9%) more for 1,559
+net added cells (2.5%). ``scripts/wire_growth.py`` compares the two routed
+DEFs net by net and gives the same totals to 0.1 um, since it counts as the
+sign-off does: the wires of the NETS section, clock nets included
+(19,708.8 um before, 20,753.9 um after), without special nets or patches.
+
+.. code-block:: text
+
+   python3 scripts/wire_growth.py build/flow/final/accentor_ilv.def build/eco/final/accentor_ilv.def
+
+     before     510,608.2 um  65931 nets
+     after      596,861.5 um  67490 nets
+     growth     +86,253.2 um  (+16.9%)
+
+.. list-table:: Signal wire by net, clean build of commit 60f71cc
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Release 1.0 (um)
+     - Release 1.1 (um)
+     - Growth (um)
+   * - New
+     - 1,986
+     - 0
+     - 68,946.6
+     - +68,946.6
+   * - Removed
+     - 427
+     - 1,680.8
+     - 0
+     - -1,680.8
+   * - Changed, with other pins
+     - 1,274
+     - 33,004.0
+     - 51,812.8
+     - +18,808.8
+   * - Changed, with the same pins
+     - 1,490
+     - 32,777.4
+     - 32,956.1
+     - +178.7
+   * - Unchanged
+     - 62,740
+     - 443,146.0
+     - 443,146.0
+     - 0
+   * - All
+     - 67,490
+     - 510,608.2
+     - 596,861.5
+     - +86,253.2
+
+Nearly all of the growth is on new nets, 34.7 um each against 7.7 um for a
+net of release 1.0, and on existing nets that gained pins. The 1,490 nets
+that were routed again with the same pins grew by 178.7 um, so detours around
+the new logic cost little. The new nets are routed at 1.095 times the half
+perimeter of their cells' box, against 1.051 for the unchanged nets, which
+puts their own detours at about 2,800 um. The rest is the distance between
+their pins.
+
+The frozen check counts 5,174 nets routed again, three fewer than the 5,177
+new, removed and changed nets here. ``ft_out[179]``, ``ft_out[196]`` and
+``ft_out[218]`` keep the same wires, vias and patches, cut into other pieces,
+which the frozen check joins before it compares.
+
+The script also traces each net back through the logic to the registers,
+macros and ports that feed it, and gives the net the first role in the
+table's order that matches them.
+
+.. list-table:: Growth by the registers that feed each net (um)
+   :header-rows: 1
+
+   * - Role, by fan-in
+     - New nets
+     - Changed nets
+     - Removed nets
+     - Growth
+   * - Unique marker table (``gen_table``)
+     - 677, 21,767
+     - 0
+     - 0
+     - +21,767
+   * - Buffer read words (``read_register``)
+     - 329, 9,244
+     - 1,047, +8,591
+     - 94, -144
+     - +17,691
+   * - Configuration request (``request_word``)
+     - 206, 12,913
+     - 95, +465
+     - 118, -933
+     - +12,445
+   * - Deskew control (``u_deskew``)
+     - 641, 21,519
+     - 224, +2,754
+     - 213, -595
+     - +23,679
+   * - Configuration registers (``u_config``)
+     - 54, 2,464
+     - 415, +3,214
+     - 1, -8
+     - +5,669
+   * - Buffer control
+     - 71, 906
+     - 384, +1,994
+     - 1, -1
+     - +2,899
+   * - Other
+     - 8, 134
+     - 599, +1,970
+     - 0
+     - +2,105
+
+The new logic gathers bits from far apart. The 384 table flops (16 entries of
+24 bits) feed the 16:1 entry select and, behind it, the lookup's compare and
+the read response. Ten entries were placed next to buffer 1's read registers (x
+42 to 64 um, y 87 to 106 um), four beside the configuration port (x 85 to 97
+um, y 122 to 130 um) and two at y 139 to 155 um, so the select spans about 60
+by 70 um. Every write data bit of the configuration port
+(``u_config.request_word``, x 85 to 105 um) drives the same bit of all 16
+entries. These are nine of the ten longest new nets, 161 to 194 um with 14 to
+21 pins. The select of the taken marker bits reads the four buffers' read
+registers, which are strung down the west side (x 28 to 58 um, y 27 to 237 um),
+and brings 24 bits to ``u_deskew.unique_bits`` at (89, 121) um. Those read
+registers now also drive the select, which accounts for most of the 1,047
+changed nets of their row. The deskew control row holds the next-state logic of
+the 64 lane-number flops and of the lookup's valid bits, which the lookup
+writes and a restart clears, the select lines of the taken bits
+(``lookup_substream``) and the lookup's state and entry counter.
+
+The growth lies in the core's centre. The fifteen 20 um bins of x 40 to
+100 um and y 80 to 180 um hold about 83,070 um of it (96%), and the west
+column from x 0 to 40 um, where the read registers are, gained about
+2,380 um.
+
+.. list-table:: Bins that grew most, 20 um, in um
+   :header-rows: 1
+
+   * - Bin (x, y of the lower left corner)
+     - Release 1.0
+     - Release 1.1
+     - Growth
+     - On new nets
+   * - 40, 80
+     - 6,583
+     - 16,593
+     - +10,010
+     - 8,722
+   * - 80, 120
+     - 6,037
+     - 14,893
+     - +8,857
+     - 7,382
+   * - 60, 80
+     - 8,111
+     - 16,273
+     - +8,162
+     - 5,963
+   * - 40, 100
+     - 9,357
+     - 17,471
+     - +8,114
+     - 6,405
+   * - 60, 100
+     - 17,442
+     - 25,285
+     - +7,843
+     - 5,414
+
+The script stops on a DEF that it cannot read in full. Run once on the
+release 1.1 DEF without its NETS section, it failed with exit code 1:
+
+.. code-block:: text
+
+   sed -f tests/cases/wire_growth_no_nets.sed build/eco/final/accentor_ilv.def > build/wire/no_nets.def
+   python3 scripts/wire_growth.py build/flow/final/accentor_ilv.def build/wire/no_nets.def
+   wire growth: build/wire/no_nets.def has no units, die area or NETS section
+
 Own checks on the ECO database
 ------------------------------
 
@@ -341,3 +634,7 @@ Not run
   accumulation depths 2 to 4 on the ECO netlist.
 * The trials of the section "Earlier attempt" were judged at their routed
   clock figures and the flow's own slack only, without a sign-off run.
+* Only the worst setup path at SS and the worst hold path at FF of the
+  functional mode were read path by path, not those of the shift mode or TT.
+* The wire figures give routed length only. A net fed by several of the
+  roles counts once, in the first that matches.
