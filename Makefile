@@ -53,7 +53,7 @@ PICTURE = PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscr
 
 # each stage starts from the database of the one before and runs again when its own scripts change
 PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_nets.tcl \
-	flow/scan_swap.tcl flow/scan_stitch.tcl flow/place_report.tcl
+	flow/scan_swap.tcl flow/scan_stitch.tcl flow/place_report.tcl $(VARIANT_PLACE_SCRIPTS)
 CLOCK_SCRIPTS := flow/clock_prepare.tcl flow/scan_order.tcl flow/clock_finish.tcl
 FINAL_SCRIPTS := flow/final_checks.tcl
 
@@ -340,6 +340,7 @@ handoff: $(VIEW_FILES) $(GRAY_TABLE)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(VIEW_FILES) $(GRAY_TABLE) $(HANDOFF_DIR)/
+	$(if $(HANDOFF_SPARES),python3 scripts/spare_list.py $(FINAL_DEF) $(HANDOFF_DIR)/spare_cells.txt)
 	{ echo "$(DESIGN) hand-off from $(realpath $(FINAL_DIR)/$(DESIGN).odb)"; \
 	  echo "written by the scripts at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with changes')"; \
 	  echo "slow corner SS 0.63 V 100 C, fast corner FF 0.77 V 0 C, one parasitics file for both"; \
@@ -353,9 +354,10 @@ handoff: $(VIEW_FILES) $(GRAY_TABLE)
 	    $(DESIGN)_fast.lib "timing model at FF, functional mode, ports undriven" \
 	    $(DESIGN)_func.sdc "functional constraints, budgets from the clock edge at the port" \
 	    $(DESIGN)_shift.sdc "scan shift constraints, budgets from the clock edge at the port" \
-	    $(notdir $(GRAY_TABLE)) "spread and delay of the eight Gray pointer buses at SS and FF"; \
+	    $(notdir $(GRAY_TABLE)) "spread and delay of the eight Gray pointer buses at SS and FF" \
+	    $(if $(HANDOFF_SPARES),spare_cells.txt "every spare cell with its master and place"); \
 	  echo; \
-	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(VIEW_FILES) $(GRAY_TABLE)); \
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(VIEW_FILES) $(GRAY_TABLE)) $(if $(HANDOFF_SPARES),spare_cells.txt); \
 	} > $(HANDOFF_DIR)/manifest.txt
 	cat $(HANDOFF_DIR)/manifest.txt
 
@@ -579,28 +581,37 @@ REL2_TARGET_REPORTS := --scan-enable $(REL2_BUILD)/scan_enable/report.txt --cens
 # hold slack that the final repair keeps in hand at the ends that it pads
 REL2_HOLD_MARGIN := 8
 # the ports keep release 1.0's edges, order and places, and chains stay within 10% of their domain's mean
-REL2_FLOORPLAN_CHECKS := --reference $(PLACED_DEF) --chain-spread 10
+REL2_FLOORPLAN_CHECKS := --reference $(FLOW_RESULTS)/3_place.def --chain-spread 10
+REL2_PLACE_SCRIPTS := flow/config_2.mk flow/place_additions.tcl flow/spare_cells.tcl
 REL2_MAKE = $(MAKE) BUILD=$(REL2_BUILD) FLOW_CONFIG=flow/config_2.mk RTL_FILES="$(LANE_ID_RTL_FILES)" \
-	TARGET_LIMITS="$(REL2_TARGET_LIMITS)" TARGET_REPORTS="$(REL2_TARGET_REPORTS)" FLOORPLAN_CHECKS="$(REL2_FLOORPLAN_CHECKS)" ECO_HOLD_MARGIN=$(REL2_HOLD_MARGIN)
+	VARIANT_PLACE_SCRIPTS="$(REL2_PLACE_SCRIPTS)" \
+	TARGET_LIMITS="$(REL2_TARGET_LIMITS)" TARGET_REPORTS="$(REL2_TARGET_REPORTS)" HANDOFF_SPARES=1 FLOORPLAN_CHECKS="$(REL2_FLOORPLAN_CHECKS)" ECO_HOLD_MARGIN=$(REL2_HOLD_MARGIN)
 
-.PHONY: rel2-synth rel2-place rel2-final rel2-eco rel2-checks signoff-2
+.PHONY: rel2-synth rel2-place rel2-final rel2-eco rel2-targets rel2-checks signoff-2
 
 rel2-synth: $(LANE_ID_APPLIED)
 	$(REL2_MAKE) synth
 
-rel2-place: $(LANE_ID_APPLIED)
+rel2-place: $(LANE_ID_APPLIED) $(FLOW_RESULTS)/3_place.odb
 	$(REL2_MAKE) place floorplan-check
 
-rel2-final: $(LANE_ID_APPLIED)
+rel2-final: $(LANE_ID_APPLIED) $(FLOW_RESULTS)/3_place.odb
 	$(REL2_MAKE) final
 
-rel2-eco: $(LANE_ID_APPLIED)
-	$(REL2_MAKE) eco views
+rel2-eco: $(LANE_ID_APPLIED) $(FLOW_RESULTS)/3_place.odb
+	$(REL2_MAKE) eco
+
+# the layout targets alone, from the final database
+rel2-targets:
+	$(REL2_MAKE) scan-enable buffer-census
+	$(REL2_MAKE) targets TARGETS_DB=$(REL2_BUILD)/flow/final/$(DESIGN).odb \
+		TARGETS_SPEF_slow=$(REL2_BUILD)/flow/final/$(DESIGN).spef TARGETS_SPEF_fast=$(REL2_BUILD)/flow/final/$(DESIGN).spef
 
 rel2-checks:
 	$(REL2_MAKE) scan-enable buffer-census
 	$(REL2_MAKE) own-checks handoff
 
 signoff-2: rel2-eco
+	$(REL2_MAKE) views
 	signoff run signoff/$(DESIGN)_2.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_2
 	$(MAKE) rel2-checks

@@ -3,8 +3,16 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # release 2.0: the release 1.1 sources through the whole flow
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/rel2/synth/accentor_ilv.v
 
-# floorplan
-export FLOORPLAN_SPARE_AREA = 40
+# floorplan: release 1.0's pins scaled to the outline
+export FLOORPLAN_SPARE_AREA = 43
+export PINS_REFERENCE = $(PROJECT_DIR)/build/flow/results/asap7/accentor_ilv/base/3_place.def
 
 # placement: chains, spare cells and the scan enable tree after the first global placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_additions.tcl
+# groups of spare cells on a grid, so that no register is much more than 20 um from one
+export SPARE_CELL_PITCH = 33
+
+# the final repair takes the port budgets again on the routed parasitics, as sign-off does, and
+# repairs setup to the configuration's goal of 50 ps with 5 ps in hand
+export ECO_SOURCE_CONSTRAINTS = $(PROJECT_DIR)/constraints/func.sdc
+export ECO_SETUP_MARGIN = 55

@@ -6,6 +6,14 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# the port budgets count from the mean clock arrival, which sign-off takes on the routed parasitics
+# and the flow took at the clock stage on placement estimates
+if {[info exists ::env(ECO_SOURCE_CONSTRAINTS)]} {
+    set ::clock_tree_built 1
+    source $::env(ECO_SOURCE_CONSTRAINTS)
+    set_propagated_clock [all_clocks]
+}
+
 proc worst_slack {corner delay} {
     set worst ""
     foreach path [find_timing_paths -corner $corner -path_delay $delay] {
@@ -52,7 +60,8 @@ set_case_analysis 0 [get_ports scan_en]
 # tool settings may add the router's own option that keeps it off those ends, and the few ends
 # that the repair leaves short get a delay cell at their own pin, one more each round
 set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
-repair_timing -setup_margin 0 -hold_margin 0 {*}$hold_options
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+repair_timing -setup_margin $setup_margin -hold_margin 0 {*}$hold_options
 set delay_cells 0
 for {set round 0} {$round < 5} {incr round} {
     set misses [hold_misses]

@@ -126,6 +126,49 @@ proc place_edge_pin {name layer edge position} {
         -pin_size [lmap value $size {expr {double($value) / $dbu}}]
 }
 
+# a later build keeps the pins of an earlier layout: each pin on the track nearest the same share of its
+# edge, which keeps the order and a free track between neighbours, since the outline only grows
+if {[info exists ::env(PINS_REFERENCE)]} {
+    set stream [open $::env(PINS_REFERENCE)]
+    set text [read $stream]
+    close $stream
+    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> old_lx old_ly old_ux old_uy]} {
+        utl::error FLW 914 "pins: no outline in $::env(PINS_REFERENCE)"
+    }
+    set old_pins {}
+    foreach {-> name x y} [regexp -all -inline {\n\s*- (\S+) \+ NET [^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)} $text] {
+        dict set old_pins $name [list $x $y]
+    }
+    set row_grid [$block findTrackGrid $horizontal]
+    lassign [$row_grid getGridPatternY 0] y_origin y_count y_step
+    set column_grid [$block findTrackGrid $vertical]
+    lassign [$column_grid getGridPatternX 0] x_origin x_count x_step
+    set x_scale [expr {double([$die dx]) / ($old_ux - $old_lx)}]
+    set y_scale [expr {double([$die dy]) / ($old_uy - $old_ly)}]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        if {![dict exists $old_pins $name]} {
+            utl::error FLW 915 "pins: port $name has no place in $::env(PINS_REFERENCE)"
+        }
+        lassign [dict get $old_pins $name] x y
+        if {$x - $old_lx < $dbu || $old_ux - $x < $dbu} {
+            set index [expr {round(($old_ly + ($y - $old_ly) * $y_scale - $y_origin) / double($y_step))}]
+            set edge [expr {$x - $old_lx < $dbu ? "west" : "east"}]
+            place_edge_pin $name $horizontal $edge [expr {$y_origin + $index * $y_step}]
+        } elseif {$old_uy - $y < $dbu} {
+            set index [expr {round(($old_lx + ($x - $old_lx) * $x_scale - $x_origin) / double($x_step))}]
+            place_edge_pin $name $vertical north [expr {$x_origin + $index * $x_step}]
+        } else {
+            utl::error FLW 916 "pins: port $name of $::env(PINS_REFERENCE) lies on no west, east or north edge"
+        }
+    }
+    utl::report "pins: [dict size $old_pins] places scaled from $::env(PINS_REFERENCE)"
+    return
+}
+
 set row_grid [$block findTrackGrid $horizontal]
 lassign [$row_grid getGridPatternY 0] y_origin y_count y_step
 set column_grid [$block findTrackGrid $vertical]

@@ -137,7 +137,7 @@ set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         set output [[$inst findITerm Y] getNet]

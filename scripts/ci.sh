@@ -1,6 +1,6 @@
 #!/bin/bash
 # every landing: function checks, synthesis, placement, equivalence, early sign-off, floorplan check,
-# and the ECO comparison's case
+# the ECO comparison's case, and release 2.0's placement with its early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -53,6 +53,8 @@ step equivalence make equivalence
 step early verdict signoff/accentor_ilv.toml build/ci/early.txt -j 8 --early build/flow/place/accentor_ilv.def
 step floorplan make floorplan-check
 step eco_case make eco-changes-case
+step placement_2 make rel2-place
+step early_2 verdict signoff/accentor_ilv_2.toml build/ci/early_2.txt -j 8 --early build/rel2/flow/place/accentor_ilv.def
 
 # the release 1.1 function checks ran in the background
 wait "$lane_id_job"

@@ -29,6 +29,10 @@ catch {unset_case_analysis $port}
 set candidates {}
 foreach {kind pattern pins} {flop SDF* {SE} gate ICG* {SE ENA}} {
     foreach cell [get_cells -hierarchical -filter "ref_name =~ $pattern" *] {
+        # spare flops have their enable tied
+        if {[string match spare_* [get_full_name $cell]]} {
+            continue
+        }
         dict set candidates [get_full_name $cell] [list $kind [lmap pin $pins {
             get_full_name [get_pins -of_objects $cell -filter "name == $pin"]
         }]]
