@@ -582,7 +582,7 @@ REL2_TARGET_REPORTS := --scan-enable $(REL2_BUILD)/scan_enable/report.txt --cens
 REL2_HOLD_MARGIN := 8
 # the ports keep release 1.0's edges, order and places, and chains stay within 10% of their domain's mean
 REL2_FLOORPLAN_CHECKS := --reference $(FLOW_RESULTS)/3_place.def --chain-spread 10
-REL2_PLACE_SCRIPTS := flow/config_2.mk flow/place_additions.tcl flow/spare_cells.tcl
+REL2_PLACE_SCRIPTS := flow/config_2.mk flow/place_additions.tcl flow/spare_cells.tcl flow/scan_enable_tree.tcl
 REL2_MAKE = $(MAKE) BUILD=$(REL2_BUILD) FLOW_CONFIG=flow/config_2.mk RTL_FILES="$(LANE_ID_RTL_FILES)" \
 	VARIANT_PLACE_SCRIPTS="$(REL2_PLACE_SCRIPTS)" \
 	TARGET_LIMITS="$(REL2_TARGET_LIMITS)" TARGET_REPORTS="$(REL2_TARGET_REPORTS)" HANDOFF_SPARES=1 FLOORPLAN_CHECKS="$(REL2_FLOORPLAN_CHECKS)" ECO_HOLD_MARGIN=$(REL2_HOLD_MARGIN)

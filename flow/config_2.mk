@@ -11,6 +11,8 @@ export PINS_REFERENCE = $(PROJECT_DIR)/build/flow/results/asap7/accentor_ilv/bas
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_additions.tcl
 # groups of spare cells on a grid, so that no register is much more than 20 um from one
 export SPARE_CELL_PITCH = 33
+# scan enable leaves of 48 sinks took 478 ps to the last pin at placement, against 487 ps at 40 and 499 ps at 64
+export SCAN_ENABLE_LEAF_SINKS = 48
 
 # the final repair takes the port budgets again on the routed parasitics, as sign-off does, and
 # repairs setup to the configuration's goal of 50 ps with 5 ps in hand

@@ -127,10 +127,11 @@ set classes {
     hold_shift "hold, shift paths"
     hold_macro "hold, macro inputs"
     hold_port "hold, ports"
+    scan_enable "scan enable tree"
 }
 set counts {}
 set areas {}
-foreach class [concat [dict keys $classes] clock scan_out synthesis] {
+foreach class [concat [dict keys $classes] clock scan_out spare synthesis] {
     dict set counts $class 0
     dict set areas $class 0.0
 }
@@ -146,6 +147,10 @@ foreach inst [$block getInsts] {
         set class clock
     } elseif {[string match scan_out_buffer_* $name]} {
         set class scan_out
+    } elseif {[string match scan_en_tree_* $name]} {
+        set class scan_enable
+    } elseif {[string match spare_* $name]} {
+        set class spare
     } elseif {[$inst getSourceType] ne "TIMING"} {
         set class synthesis
     } elseif {[regexp {^(input|output)\d+$} $name]} {
@@ -182,7 +187,7 @@ dict for {class title} $classes {
 }
 puts $stream [format "%-40s %7d %10.1f" "inserted by the flow" $total $total_area]
 foreach {class title} {clock "clock tree (not counted)" scan_out "scan output buffers (not counted)" \
-        synthesis "synthesis (not counted)"} {
+        spare "spare buffers and inverters (not counted)" synthesis "synthesis (not counted)"} {
     puts $stream [format "%-40s %7d %10.1f" $title [dict get $counts $class] [dict get $areas $class]]
 }
 close $stream
