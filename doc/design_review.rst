@@ -7,9 +7,15 @@ budgets across boundaries and corners, the clock and power plans, and the
 block's own hazards in operation, at its limits, on errors and in mode changes.
 The plan's budgets were recomputed, and a fault was kept only where a failing
 case showed it. The plan and the Accentor-ILV specification were corrected for
-every finding. Rows 16 to 19 come from a second review of the corrected plan,
-and the specification now answers them. Rows 20 and 21 were found in the
-layout runs.
+every finding. The rows come from these reviews and runs:
+
+* rows 1 to 15, the review of the release 1.0 plan before design work
+* rows 16 to 19, a second review of the corrected plan, which the
+  specification answers
+* rows 20 and 21, the layout runs of release 1.0
+* rows 22 to 27, the review of the plan's release 1.1 section
+* rows 28 to 40, the review of the release 1.1 specification
+* rows 41 to 45, the review of the plan's release 2.0 section
 
 A test below is a run of the top-level testbench (``test=NAME``).
 
@@ -116,8 +122,9 @@ A test below is a run of the top-level testbench (``test=NAME``).
        bands of 62 um overran the 247 um outline.
      - minor
      - The bank column is exactly one bank wide and the bands are a quarter
-       of the core height. In the routed block the bank column runs from
-       84.51 to 117.76 um and the bands are 66.35 um tall.
+       of the core height. In the routed block of run record
+       ``r05_closure`` the bank column runs from 83.16 to 116.41 um and the
+       bands are 65.68 um tall.
      - floorplan check in CI
    * - 13
      - With the two register files of a band placed back to back, one read
@@ -391,3 +398,93 @@ the RTL was written.
        which returns the 24 bits written (0x00FFFFFF); its read of 0x0D
        returns 0 in mode 0 and passes.
      - every release 1.0 run (row 26)
+
+Release 2.0
+-----------
+
+The plan's section on release 2.0 was reviewed before any work on it by one
+pass that had no part in it. The pass had the requirements, the whole plan and
+what releases 1.0 and 1.1 built: the README, run records ``r05_closure`` and
+``r06_lane_id``, Accentor-ILV floorplan and clocking and the sign-off
+configurations. It first recomputed the outline from the cells of release 1.1
+and found it inside the specification's 35,900 um2. Rows 41 to 45 are its
+findings, which the plan and Accentor-ILV floorplan and clocking answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 38 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 41
+     - The buffer recovery counted on clock arrival to remove hold cells at
+       macro inputs. Release 1.0 already clocks every macro 45 ps early at
+       SS, and 2,126 macro inputs still need hold cells. The skew left on
+       ``cclk`` gives about a tenth of the 50 ps that a macro input needs,
+       and every further picosecond of lead comes off setup into the macros.
+     - serious
+     - The macro lead stays at 45 ps, and the 2,126 macro-input hold cells
+       are a fixed class of the budget. Recovery comes from the 505 hold cells
+       at ports and from slew repair. The limit of 6,364 inserted buffers is
+       the project's own, judged class by class, and yields to the margins.
+     - buffer census of the release 2.0 database beside release 1.0's, by
+       class (Accentor-ILV floorplan and clocking, Cells and inserted buffers
+       of release 2.0)
+   * - 42
+     - The margin goals, setup at least +50 ps at SS and hold at least +5 ps
+       at FF, lay above what the flow repairs to. Setup was repaired with
+       5 ps in hand and hold with 15 ps, and the final ECO repaired hold only
+       below 0 ps. Sign-off had read hold at FF of +2.7, +7.9, +6.2 and
+       +3.6 ps on the routed layouts so far, so two of four would miss the
+       hold goal. Release 1.1 repaired hold to 5.3 ps, and sign-off read
+       +3.6 ps.
+     - serious
+     - The repair margins of release 2.0 are set from the measured difference
+       between the flow and sign-off, and their buffers count in the budget.
+       The two goals stand in ``signoff/accentor_ilv_2.toml``. The final
+       repair reads the port budgets again on the routed parasitics, repairs
+       setup to 55 ps and pads every hold end below 8 ps to 8 ps.
+     - sign-off of ``accentor_ilv_2``, with the flow's own slack at each
+       stage beside it in run record r07
+   * - 43
+     - The changes of release 2.0 would land in files that build releases 1.0
+       and 1.1. The layout was written under the top's name, the macro lead
+       was a literal in the clock finishing script that release 1.0 reads, and
+       the final ECO stage also served the routed repair of release 1.1. Any
+       edit reruns release 1.0, whose repair then names its cells
+       differently. The frozen table of release 1.1 names 465 cells of
+       release 1.0 (for example ``hold24961``), so its check would fail, and
+       release 1.0 would no longer rebuild byte for byte.
+     - serious
+     - Release 2.0 is a flow variant with a work folder (``build/rel2``) and
+       a settings file (``flow/config_2.mk``) of its own. Shared scripts read
+       its values from variables whose defaults are those of release 1.0.
+     - a clean run that compares the final DEF's checksum of release 1.0
+       with that of run record ``r05_closure`` (``make rebuild-check``), and
+       the sign-off of release 1.1 again
+   * - 44
+     - The plan said that the release 1.0 runs pass unchanged on release
+       2.0. On the release 1.1 RTL the ``config`` run of release 1.0 probes
+       0x10 as an unmapped address and fails with "register 10 reads
+       00ffffff" (run record ``r06_lane_id``).
+     - minor
+     - Release 2.0 runs the nineteen runs of the release 1.1 configuration,
+       the twelve of the release 1.1 testbench and seven of release 1.0's.
+       Release 1.0's runs pass unchanged only in its own sign-off on
+       ``rtl/``.
+     - gate-level testbench of ``accentor_ilv_2``, nineteen runs
+   * - 45
+     - A spare scan flop cannot have every input tied and its output open.
+       With its clock tied it is an unclocked register to the constraint
+       checks, and on a chain its output drives the next scan input.
+     - minor
+     - Each spare flop takes the clock of the unit that it serves, with its
+       data, scan input and scan enable tied low, and stays off the chains.
+       It is connected to that clock's net before the tree is built, so the
+       tree builder gives it a leaf.
+     - the sign-off's constraint and clock checks on the release 2.0
+       database, and the spare-cell list of the hand-off
+       (``spare_cells.txt``)

@@ -939,6 +939,18 @@ The release 2.0 figures below are budgets and estimates, set before its first
 layout against the routed release 1.0 block (run record ``r05_closure``) and
 the release 1.1 ECO (run record ``r06_lane_id``).
 
+A paragraph that begins with "As built" gives what the build does where it
+differs from the budget or adds to it. Its figures are those of trial 3 of
+release 2.0, the layout of commit 11a6703, until the release's run record
+replaces them. The Makefile's release 2.0 targets build the variant
+(``make rel2-synth``, ``rel2-place``, ``rel2-final``, ``rel2-eco``,
+``rel2-targets``, ``rel2-checks`` and ``signoff-2``) with the settings of
+``flow/config_2.mk``, which includes ``flow/config.mk`` and sets only what
+differs. After the first global placement, ``flow/place_additions.tcl``
+stitches the chains (``flow/scan_stitch.tcl``), adds the spare cells
+(``flow/spare_cells.tcl``) and builds the ``scan_en`` tree
+(``flow/scan_enable_tree.tcl``).
+
 Outline of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -996,6 +1008,14 @@ inserted buffers than release 1.0 (Cells and inserted buffers of release 2.0,
 below), the routed utilisation will read slightly below 53%, well within the
 point of the target.
 
+As built, the floorplan script counted 9,502.5 um2 of synthesised cells with
+their scan flops and 43 um2 of spare cells (``FLOORPLAN_SPARE_AREA``). It gave
+a die of 133.704 x 267.408 um (35,754 um2) with a core of 131.544 x 265.140
+um. The spare cells as built take 47.8 um2, 4.8 um2 more than the setting
+counts, which is about 0.01 points of utilisation. In trial 3 of release 2.0
+the routed block reads 53.1%, with 64,254 cells besides taps and fill
+(10,219 um2), 432 spare and tie cells among them.
+
 Pins of release 2.0
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1007,6 +1027,17 @@ top sees no change but the larger outline. The ``[frozen]`` table of
 routed release 1.0 layout. The floorplan check compares the relative position
 of every pin with release 1.0's. On the taller edges the 416 feedthrough bits
 lie 0.63 to 0.68 um apart.
+
+As built, ``flow/pins.tcl`` takes the places from release 1.0's placed layout,
+whose DEF ``PINS_REFERENCE`` names and whose pins are those of the routed
+block. It scales each place along its edge by the ratio of the two outlines
+and puts the pin on the nearest track of its layer. The floorplan check
+(``scripts/check_floorplan.py --reference``) fails the placed layout when a
+port leaves its edge, changes its order on that edge or lies more than 1 um
+from its scaled place. The ``[frozen]`` table compares the ports and the pin
+order with the same placed layout of release 1.0. The integration notes give
+the pin positions of trial 3 of release 2.0 (Release 2.0, Pins of release
+2.0).
 
 Columns of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1052,6 +1083,13 @@ between the register files and the banks, next to the configuration port and
 the deskew control that it joins. The release 1.1 ECO put it there (run record
 ``r06_lane_id``). As for every other unit, no region or fence holds it, and
 timing-driven placement is expected to put it beside the cells it connects to.
+
+As built, the banks stand from x = 84.35 to 117.60 um, so the read and
+crossbar column is 58.01 um wide and the east channel 15.03 um. The macros of
+the two southern bands keep their places of release 1.0, and those of the two
+northern bands stand 2.16 um higher. The gap between the north and south
+banks runs from y = 96.48 to 170.64 um, 74.16 um, because the banks keep 3.78
+um in all between each other and to the core edges.
 
 Cells and inserted buffers of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1181,6 +1219,71 @@ and 51 at ``cfg_in_data`` (buffer census, run record ``r05_closure``). Release
 need no delay beyond their port buffer. The designed ``scan_en`` tree replaces
 the string of 581 buffers that repair built.
 
+As built, the census (``scripts/buffer_census.tcl``) counts the ``scan_en``
+tree, the cells named ``scan_en_tree_*``, as a class of its own. It keeps the
+buffers and inverters among the spare cells apart and, like the clock tree,
+outside the inserted buffers. In release 1.0 the 581 cells of the ``scan_en``
+string fell into slew repair (365) and setup repair by rebuffering (216), so
+the table takes them out of those classes as above.
+
+.. list-table:: Inserted buffers by class, as built (trial 3 of release 2.0)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - Release 2.0 budget
+     - Trial 3 of release 2.0
+   * - Port buffers
+     - 1,706
+     - 1,706
+     - 1,706
+   * - Slew, capacitance and fanout repair outside ``scan_en``
+     - 1,153
+     - 1,180
+     - 1,081
+   * - ``scan_en`` tree
+     - 581
+     - about 320
+     - 355
+   * - Setup repair on data paths
+     - 202
+     - 300
+     - 311
+   * - Hold, functional paths
+     - 20
+     - 20
+     - 56
+   * - Hold, shift paths
+     - 71
+     - 71
+     - 77
+   * - Hold, macro inputs
+     - 2,126
+     - 2,126
+     - 1,763
+   * - Hold, ports
+     - 505
+     - about 120
+     - 660
+   * - Inserted by the flow in all
+     - 6,364
+     - about 5,840
+     - 6,009
+   * - Clock tree buffers (not counted)
+     - 509
+     - about 540
+     - 561
+   * - Spare buffers and inverters (not counted)
+     - 
+     - 96
+     - 108
+
+The total stays below release 1.0's 6,364, although two classes are well off
+their budget. No script of the build clocks the first feedthrough stage at the
+mean arrival, and hold at ports takes 660 cells (590 at ``ft_in``, 61 at
+``cfg_in_data`` and 7 at ``scan_in``). Hold at macro inputs takes 1,763 cells
+with the lead unchanged at 45 ps.
+
 Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1266,6 +1369,30 @@ chains. The tree builder takes it as one more sink, so it counts in that
 tree's skew and insertion. The hand-off lists every spare cell with its
 name, cell, place and orientation, and for a flop its clock.
 
+As built, a group holds ten spare cells and two tie cells. An AO21x1 takes the
+place of the second NOR2x1, and a TIEHIx1 joins the TIELOx1, because the NAND
+inputs are tied high and all others low. Each NAND and NOR then rests at the
+value that lets its other input through, and a change that rewires one input
+keeps a working gate. A ``SPARE_CELL_PITCH`` of 33 um gives four columns and
+nine rows of 32.9 x 29.5 um over the core, 36 groups with 360 spare cells and
+72 tie cells (47.8 um2). A grid point on a macro or its halo moves to the placed
+cell of its square whose farthest neighbour in the square is nearest.
+
+The groups are added after the first global placement, each in three short
+rows about its grid point, and detailed placement legalises them. The logic
+and tie cells are don't-touch. The flops are not, because each is connected
+before the tree is built to the net of the nearby ungated flops of its unit's
+clock, and the tree builder then moves it to a leaf like any other sink. In
+trial 3 of release 2.0 21 spare flops are on ``cclk``, four each on
+``lclk0``, ``lclk2`` and ``lclk3`` and three on ``lclk1``. The farthest
+register of any unit (``u_front_end0``) lies 23.2 um from a spare cell,
+against the targets report's limit of 25 um.
+
+``scripts/spare_list.py`` writes the hand-off's list (``spare_cells.txt``)
+from the final DEF: the count of each master, then every spare and tie cell
+with its master, lower-left corner and orientation. The clock of each spare
+flop is given only in the spare-cell report of the placement stage.
+
 Scan enable of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1284,6 +1411,20 @@ Every SE pin must see the enable within 1.0 ns of the port at SS, with 5% OCV
 and the extracted parasitics, as ``make scan-enable`` measures it. The
 integration notes give the capture window from that measurement, as they do
 for release 1.0.
+
+As built, the tree is built after the first global placement, behind the
+chains and the spare cells. It cuts its sinks into equal groups of at most 48
+SE pins (``SCAN_ENABLE_LEAF_SINKS``) by repeated cuts at the median across the
+longer side, and puts each leaf buffer at its group's centroid. Each level
+above is built the same way, with eight buffers to a driver. From the north
+port a trunk with a buffer every 100 um or less reaches the root. Every
+buffer is a BUFx12f or BUFx16f. The tree is don't-touch, because timing repair
+takes a net that case analysis holds constant for idle logic and would trade
+its buffers for smaller cells. Leaves of 48 sinks gave 478 ps to the last pin
+at placement, against 487 ps at 40 and 499 ps at 64. In trial 3 of release
+2.0 the tree reaches 14,779 SE pins (14,727 scan flops and 52 clock gates)
+through 355 buffers (308 leaves, 39, 5 and 1 above them, and 2 on the trunk),
+and the latest pin sees the enable 398.8 ps after the port at SS.
 
 Scan of release 2.0
 ~~~~~~~~~~~~~~~~~~~
@@ -1313,6 +1454,12 @@ synchroniser flops stay off the chains.
 
 The longest chain of each domain may be at most 10% over the mean of its
 domain. A load takes 1,047 shifts, 10.5 us at 100 MHz.
+
+As built, the ``cclk`` chains of trial 3 of release 2.0 hold 8,371 flops, one
+fewer than the table, and the integration notes give the length of every chain
+(Release 2.0, Scan of release 2.0). The floorplan check fails a layout whose
+longest chain lies more than 10% over its domain's mean (``--chain-spread
+10``).
 
 Clocks of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1357,6 +1504,10 @@ limits. The targets report judges them on the routed database.
      - at most 76.7 ps and 144.2 ps
      - at most 89.1 ps and 147.9 ps
      - 250 ps and 600 ps
+
+As built, trial 3 of release 2.0 meets every target of the table. The
+integration notes give the insertion and skew of every clock and the Gray
+pointer figures (Release 2.0, Clocks of release 2.0).
 
 Margins of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1506,3 +1657,33 @@ extra cost is the ends between 5 and 20 ps that sizing alone leaves, about
 sign-off, so the final ECO's hold margin acts mostly at ports. The final ECO
 keeps no setup margin. A final figure below about +44 ps at SS, 6.5 ps under
 the goal, marks a layout that is likely to miss the goal at sign-off.
+
+As built, the clock and route stages keep the margins of release 1.0, 5 ps
+for setup (``SETUP_SLACK_MARGIN``) and 15 ps for hold, and the final repair
+brings setup to the goal. The first trial of release 2.0 kept 20 ps of setup
+in hand at the clock stage. The repair there inserted 1,518 setup buffers,
+against 390 in release 1.0, and the finished layout read +79.7 ps at SS, far
+more than the goal needs. The final repair (``flow/eco.tcl``) first reads the
+constraints again on the routed parasitics (``ECO_SOURCE_CONSTRAINTS``), so
+that the port budgets count from the registers that sign-off would choose. It
+then repairs setup to 55 ps (``ECO_SETUP_MARGIN``), the goal with 5 ps in
+hand, and hold to 8 ps at every end that reads below 8 ps at FF
+(``REL2_HOLD_MARGIN`` in the Makefile), and leaves the other ends as routed.
+
+.. list-table:: Repair margins of release 2.0, as built
+   :header-rows: 1
+
+   * - Stage
+     - Setup kept in hand
+     - Hold kept in hand
+   * - Clock and global route
+     - 5 ps
+     - 15 ps
+   * - Final repair
+     - 55 ps
+     - 8 ps, at ends below it only
+
+In trial 3 of release 2.0 the final repair lifted setup at SS from +45.1 ps
+to +56.9 ps. Hold at FF read +9.5 ps before and after, so no end was padded,
+and 25 nets were routed again. Sign-off of ``accentor_ilv_2`` has not run on this
+layout, so the gain from the flow to sign-off is not yet measured on it.

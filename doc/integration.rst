@@ -48,6 +48,271 @@ it changes the following:
 eco-handoff`` writes the views of the ECO database into
 ``build/eco/handoff/``, with the same files and manifest as release 1.0.
 
+Release 2.0
+-----------
+
+Release 2.0 builds the function of release 1.1 through the whole flow as the
+block's next full build (Accentor-ILV floorplan and clocking, Release 2.0).
+``make signoff-2`` lays it out under ``build/rel2/``, runs the sign-off of
+``signoff/accentor_ilv_2.toml`` and writes the hand-off into
+``build/rel2/handoff/``. The figures below come from trial 3 of release 2.0,
+the layout of commit 11a6703, which has not been signed off. Run record r07
+confirms or replaces them. For the top it changes the following:
+
+* The ports, their function, the registers and the software sequence of
+  release 1.1 stay as they are.
+* The outline grows from 132.516 x 265.032 um to 133.704 x 267.408 um
+  (35,754 um2), which still fits within the outline frozen at RTL freeze.
+* Every pin keeps its edge, layer, shape and order, and lies at the same share
+  of its edge as in release 1.0, on the nearest track (Pins of release 2.0,
+  below).
+* Every view is new: the GDS, netlist and SPEF of the new layout, the LEF
+  with the new outline and pins, and Liberty and SDC views with the new clock
+  arrivals. The hand-off adds a list of the spare cells.
+* The scan chains change in length, and the capture window of ``scan_en`` is
+  far shorter than in release 1.0 (Scan of release 2.0, below).
+
+Pins of release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+The pin script places each pin at the place of release 1.0 (Pins, below)
+scaled by the ratio of the two outlines along its edge, on the nearest track
+of its layer. Every pin lies within 0.024 um of its scaled place. The pins on
+the east edge move east with it by 1.188 um, and those on the north edge move
+north by 2.376 um. The positions below are pin centres (final DEF of trial 3
+of release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Position (um)
+   * - West
+     - ``ft_out[415:0]``
+     - y = 1.404 to 265.836, bit k at the height of ``ft_in[k]``
+   * - West
+     - ``host_data0`` to ``host_data3``
+     - y = 1.500 to 67.116, 67.788 to 133.404, 134.028 to 199.500 and
+       200.316 to 265.932
+   * - West
+     - ``lclk0`` to ``lclk3``
+     - y = 33.996, 100.284, 166.524 and 232.812
+   * - West
+     - ``lane_rst_n0`` to ``lane_rst_n3``
+     - y = 34.620, 100.908, 167.196 and 233.436
+   * - East
+     - ``ft_in[415:0]``
+     - y = 1.404 to 265.836
+   * - East
+     - ``line_data0[199:0]``
+     - y = 1.308 to 121.260
+   * - East
+     - ``cfg_in_data[31:0]``
+     - y = 121.692 to 132.252
+   * - East
+     - ``cfg_in_valid``, ``cfg_in_ready``, ``core_rst_n``, ``cclk``,
+       ``line_valid``, ``cfg_out_ready``, ``cfg_out_valid``
+     - y = 132.588, 132.972, 133.404, 133.644, 134.028, 134.316 and 134.700
+   * - East
+     - ``cfg_out_data[31:0]``
+     - y = 134.988 to 145.548
+   * - East
+     - ``line_data1[199:0]``
+     - y = 146.124 to 265.932
+   * - North
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x = 3.036 to 130.668, chain by chain from the west
+   * - North
+     - ``scan_en``, ``scan_mode``
+     - x = 64.908 and 68.796
+
+The largest move along an edge is 2.352 um, near the north ends of the west
+and east edges (``ft_out[409]`` and ``ft_in[409]`` among others), and 1.152 um
+at the east end of the north edge. Neighbouring feedthrough bits lie 0.624 to
+0.720 um apart.
+
+The ``VDD`` and ``VSS`` straps on M9 keep their number, width and x positions
+(Power, below) and run from y = 1.071 to 266.229 um.
+
+Clocks of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in release 1.0, with the macros clocked 45 ps early at
+SS. Each spare flop is a sink of the tree of the unit that it serves.
+
+.. list-table:: Clock trees of trial 3 of release 2.0 (targets report)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS (ps)
+     - Skew at SS (ps)
+     - Insertion at FF (ps)
+     - Skew at FF (ps)
+   * - ``cclk``
+     - 267.6
+     - 59.1
+     - 152.9
+     - 37.6
+   * - ``lclk0``
+     - 169.4
+     - 39.6
+     - 91.7
+     - 23.8
+   * - ``lclk1``
+     - 150.4
+     - 50.0
+     - 84.3
+     - 29.5
+   * - ``lclk2``
+     - 165.3
+     - 42.9
+     - 89.1
+     - 26.3
+   * - ``lclk3``
+     - 177.9
+     - 43.1
+     - 96.1
+     - 25.7
+
+The mean arrivals at the port registers, and with them the budgets of the SDC
+views, come from the sign-off and the views of release 2.0, which trial 3 did
+not produce. The Gray pointer buses of trial 3 read at most 100.2 ps of spread
+and 163.5 ps of delay at SS, well within their bounds.
+
+Scan of release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+The block holds 14,727 scan flops in 16 chains, and the 52 clock gates take
+``scan_en`` as their test enable. The lengths below are those of the scan
+stitch of trial 3. The polarity follows from the length, as for release 1.0,
+until the shift simulation of run record r07 traces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Data at ``scan_out``
+   * - 0 and 1
+     - ``lclk0``
+     - 794 and 795
+     - true on chain 0, inverted on chain 1
+   * - 2 and 3
+     - ``lclk1``
+     - 794 and 795
+     - true on chain 2, inverted on chain 3
+   * - 4 and 5
+     - ``lclk2``
+     - 795 and 794
+     - inverted on chain 4, true on chain 5
+   * - 6 and 7
+     - ``lclk3``
+     - 795 and 794
+     - inverted on chain 6, true on chain 7
+   * - 8 to 12
+     - ``cclk``
+     - 1,046 each
+     - true
+   * - 13 to 15
+     - ``cclk``
+     - 1,047 each
+     - inverted
+
+A full load takes 1,047 shifts, 10.5 us at 100 MHz.
+
+``scan_en`` reaches every SE pin through a designed buffer tree (Accentor-ILV
+floorplan and clocking, Scan enable of release 2.0), in place of the string
+that repair built in release 1.0. ``make scan-enable`` measures it as for
+release 1.0 (Scan enable, below), and the table below gives its figures in
+shift mode. The functional constraints give the same arrivals and a
+``cclk`` window 2 ps shorter.
+
+.. list-table:: ``scan_en`` in shift mode at SS (trial 3 of release 2.0)
+   :header-rows: 1
+
+   * - Domain
+     - Scan flops
+     - Clock gates
+     - ``scan_en`` latest (ps)
+     - ``scan_en`` earliest (ps)
+     - Clock insertion (ps)
+     - Settled before the edge (ps)
+     - Held after the edge (ps)
+   * - ``cclk``
+     - 8,371
+     - 52
+     - 398.8
+     - 256.1
+     - 81.6 to 223.4
+     - 365.7
+     - -21.3
+   * - ``lclk0``
+     - 1,589
+     - 0
+     - 336.9
+     - 273.0
+     - 88.6 to 112.6
+     - 346.5
+     - -143.9
+   * - ``lclk1``
+     - 1,589
+     - 0
+     - 339.1
+     - 255.2
+     - 83.1 to 107.6
+     - 353.1
+     - -133.0
+   * - ``lclk2``
+     - 1,589
+     - 0
+     - 337.0
+     - 265.6
+     - 87.5 to 109.5
+     - 348.8
+     - -138.9
+   * - ``lclk3``
+     - 1,589
+     - 0
+     - 345.6
+     - 269.3
+     - 93.8 to 118.4
+     - 348.4
+     - -132.6
+
+The top must therefore change ``scan_en`` at the block's port at least 0.37 ns
+before the first capture edge and no earlier than 0.02 ns before the last
+shift edge, measured from those edges at the clock ports. The same window
+applies on the way back. The lane clocks alone need 0.36 ns before the edge
+and allow a change 0.13 ns before it. Any skew of the top between ``scan_en``
+and the clock ports adds to both figures. The capture edge must come at least
+0.35 ns after the last shift edge, less than half a ``cclk`` cycle at the
+functional period (881.5 ps). The latest arrival is at the SE pin of
+``u_interleaver1.g_path[1].current_row[138]``, and the hold figure comes from
+``u_feedthrough.west_stage[187]``.
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block carries spare cells and their tie cells for metal-only changes
+inside it (Accentor-ILV floorplan and clocking, Spare cells of release 2.0),
+all named ``spare_*``. They connect to no port. ``make handoff`` writes
+``spare_cells.txt`` from the final DEF into the hand-off, and the manifest
+lists it with its checksum. The list gives the count of each master and then
+every spare and tie cell with its master, lower-left corner in um and
+orientation.
+
+Not yet measured
+~~~~~~~~~~~~~~~~
+
+Trial 3 was not signed off and has no views. The mean arrivals at the port
+registers, the budgets of the SDC views, the sign-off slack, the crossing
+count, the power and the static drop of release 2.0 are therefore not given
+here. Run record r07 gives them from the sign-off of ``accentor_ilv_2``. The
+flow's own final figures for trial 3 are +56.9 ps of setup at SS and +9.5 ps
+of hold at FF.
+
 Hand-off views
 --------------
 
