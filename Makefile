@@ -377,19 +377,24 @@ buffer-census:
 		|| { tail -n 5 $(CENSUS_DIR)/census.log; exit 1; }
 	cat $(CENSUS_DIR)/census.txt
 
-# the whole sign-off: layout to GDS with the ECO stage, the views, the sign-off command, the own checks,
-# then the scan-enable and buffer reports and the hand-off folder; then release 1.1, whose layout is
-# built from the 1.0 database while the 1.0 sign-off runs, with its own sign-off, checks and hand-off.
+# the whole sign-off: layout to GDS with the ECO stage, the views, the checksum of the 1.0 layout, the
+# sign-off command, the own checks, then the scan-enable and buffer reports and the hand-off folder;
+# then release 1.1, whose layout is built from the 1.0 database, and release 2.0, built from its own
+# netlist, both while the 1.0 sign-off runs, each with its own sign-off, checks and hand-off.
 # Each part runs to its end, and the target fails if any did.
 .PHONY: signoff signoff-release signoff-lane-id own-checks
 
 signoff: eco views
-	mkdir -p $(LANE_ID_DIR)
+	mkdir -p $(LANE_ID_DIR) $(REL2_BUILD)
 	status=0; \
+	$(MAKE) rebuild-check || status=1; \
 	$(MAKE) eco-layout > $(LANE_ID_DIR)/layout.log 2>&1 & layout=$$!; \
+	$(MAKE) rel2-layout > $(REL2_BUILD)/layout.log 2>&1 & rel2=$$!; \
 	$(MAKE) signoff-release || status=1; \
 	wait $$layout || { tail -n 30 $(LANE_ID_DIR)/layout.log; exit 1; }; \
+	wait $$rel2 || { tail -n 30 $(REL2_BUILD)/layout.log; exit 1; }; \
 	$(MAKE) signoff-lane-id || status=1; \
+	$(MAKE) signoff-2-only || status=1; \
 	exit $$status
 
 signoff-release:
@@ -587,7 +592,7 @@ REL2_MAKE = $(MAKE) BUILD=$(REL2_BUILD) FLOW_CONFIG=flow/config_2.mk RTL_FILES="
 	VARIANT_PLACE_SCRIPTS="$(REL2_PLACE_SCRIPTS)" \
 	TARGET_LIMITS="$(REL2_TARGET_LIMITS)" TARGET_REPORTS="$(REL2_TARGET_REPORTS)" HANDOFF_SPARES=1 FLOORPLAN_CHECKS="$(REL2_FLOORPLAN_CHECKS)" ECO_HOLD_MARGIN=$(REL2_HOLD_MARGIN)
 
-.PHONY: rel2-synth rel2-place rel2-final rel2-eco rel2-targets rel2-checks signoff-2
+.PHONY: rel2-synth rel2-place rel2-final rel2-eco rel2-layout rel2-targets rel2-checks signoff-2 signoff-2-only
 
 rel2-synth: $(LANE_ID_APPLIED)
 	$(REL2_MAKE) synth
@@ -611,7 +616,14 @@ rel2-checks:
 	$(REL2_MAKE) scan-enable buffer-census
 	$(REL2_MAKE) own-checks handoff
 
-signoff-2: rel2-eco
+# the layout of release 2.0 with its views
+rel2-layout: rel2-eco
 	$(REL2_MAKE) views
+
+signoff-2: rel2-layout
+	$(MAKE) signoff-2-only
+
+# the sign-off of release 2.0 and its own checks, once its layout stands
+signoff-2-only:
 	signoff run signoff/$(DESIGN)_2.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_2
 	$(MAKE) rel2-checks

@@ -4,7 +4,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/rel2/synth/accentor_ilv.v
 
 # floorplan: release 1.0's pins scaled to the outline
-export FLOORPLAN_SPARE_AREA = 43
+export FLOORPLAN_SPARE_AREA = 48
 export PINS_REFERENCE = $(PROJECT_DIR)/build/flow/results/asap7/accentor_ilv/base/3_place.def
 
 # placement: chains, spare cells and the scan enable tree after the first global placement

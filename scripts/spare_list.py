@@ -12,17 +12,29 @@ def main():
 
     units = None
     spares = []
-    in_components = False
+    section = None
+    nets = {}
+    pins = {}
+    statement = ""
     with open(arguments.def_file) as stream:
         for line in stream:
             stripped = line.strip()
             if stripped.startswith("UNITS DISTANCE MICRONS"):
                 units = int(stripped.split()[3])
-            elif stripped.startswith("COMPONENTS "):
-                in_components = True
-            elif stripped == "END COMPONENTS":
-                in_components = False
-            elif in_components and stripped.startswith("- spare_"):
+            elif re.match(r"(COMPONENTS|NETS) \d+", stripped):
+                section = stripped.split()[0]
+            elif stripped in ("END COMPONENTS", "END NETS"):
+                section = None
+            elif section == "NETS":
+                statement += " " + stripped
+                if stripped.endswith(";"):
+                    name = statement.split()[1]
+                    connections = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
+                    nets[name] = connections
+                    for owner, pin in connections:
+                        pins[(owner, pin)] = name
+                    statement = ""
+            elif section == "COMPONENTS" and stripped.startswith("- spare_"):
                 match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", stripped)
                 if not match:
                     sys.exit(f"spare list: {stripped.split()[1]} is not placed on one line")
@@ -31,17 +43,36 @@ def main():
     if units is None or not spares:
         sys.exit(f"spare list: no units or no spare cell in {arguments.def_file}")
 
+    # the clock port behind a spare flop's tree: from each net to the input of the cell that drives it
+    def clock_of(name):
+        net = pins.get((name, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return "none"
+            connections = nets.get(net, [])
+            ports = [pin for owner, pin in connections if owner == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [owner for owner, pin in connections if pin in ("Y", "GCLK")]
+            if len(drivers) != 1:
+                return "none"
+            net = pins.get((drivers[0], "A"), pins.get((drivers[0], "CLK")))
+        return "none"
+
     kinds = {}
     for _, master, _, _, _ in spares:
         kinds[master] = kinds.get(master, 0) + 1
     with open(arguments.output, "w") as stream:
         stream.write(f"spare cells of {arguments.def_file}: {len(spares)}\n")
-        stream.write("lower left corner in um, orientation as in the DEF\n\n")
+        stream.write("lower left corner in um, orientation as in the DEF, and the clock of each spare flop\n\n")
         for master, count in sorted(kinds.items()):
             stream.write(f"{master:32} {count:5}\n")
         stream.write("\n")
         for name, master, x, y, orient in sorted(spares):
-            stream.write(f"{name:32} {master:32} {x / units:9.3f} {y / units:9.3f}  {orient}\n")
+            clock = clock_of(name) if master.startswith("SDF") else "-"
+            if clock == "none":
+                sys.exit(f"spare list: the clock of {name} is not traced to a port")
+            stream.write(f"{name:32} {master:32} {x / units:9.3f} {y / units:9.3f}  {orient:3} {clock}\n")
     print(f"spare list: {len(spares)} cells of {len(kinds)} kinds")
     return 0
 
