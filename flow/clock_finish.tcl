@@ -146,6 +146,59 @@ foreach item $macro_buffers {
         [dict get $latest $clock]]
 }
 
+# port buffers as delay cells
+# the hold check from an input port launches at the mean register's early clock and captures at the
+# port register's late one, so a zero early budget leaves the fastest port buffer short at the fast
+# corner; a slower delay cell in its place needs no hold buffer. The swapped buffers are kept from
+# later repair, which would size them back for area
+if {[info exists ::env(PORT_HOLD_CELLS)] && $::env(PORT_HOLD_CELLS) ne ""} {
+    foreach name {PORT_HOLD_MARGIN PORT_HOLD_SETUP_FLOOR} {
+        if {![info exists ::env($name)]} {
+            utl::error FLW 942 "PORT_HOLD_CELLS is set without $name"
+        }
+    }
+    set sized 0
+    set short 0
+    foreach port [all_inputs -no_clocks] {
+        set loads {}
+        foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[lindex $loads 0] getMaster] getName]]} {
+            continue
+        }
+        set path [lindex [find_timing_paths -path_delay min -from $port] 0]
+        if {$path eq "" || [get_property $path slack] >= $::env(PORT_HOLD_MARGIN)} {
+            continue
+        }
+        set buffer [get_cells [[lindex $loads 0] getName]]
+        set original [get_property $buffer ref_name]
+        set kept $original
+        foreach cell $::env(PORT_HOLD_CELLS) {
+            replace_cell $buffer $cell
+            if {[get_property [lindex [find_timing_paths -path_delay max -from $port] 0] slack] < $::env(PORT_HOLD_SETUP_FLOOR)} {
+                replace_cell $buffer $kept
+                break
+            }
+            set kept $cell
+            if {[get_property [lindex [find_timing_paths -path_delay min -from $port] 0] slack] >= $::env(PORT_HOLD_MARGIN)} {
+                break
+            }
+        }
+        if {$kept ne $original} {
+            set_dont_touch $buffer
+            incr sized
+        }
+        if {[get_property [lindex [find_timing_paths -path_delay min -from $port] 0] slack] < $::env(PORT_HOLD_MARGIN)} {
+            incr short
+        }
+    }
+    estimate_parasitics -placement
+    utl::report "ports: $sized port buffers made delay cells, $short port paths still below the hold margin"
+}
+
 # case analysis holds scan_en constant, which hides the slew of its tree from repair, while
 # sign-off checks that slew in both modes, so the tree is repaired with the enable free
 unset_case_analysis [get_ports scan_en]

@@ -14,6 +14,13 @@ export SPARE_CELL_PITCH = 33
 # scan enable leaves of 48 sinks took 478 ps to the last pin at placement, against 487 ps at 40 and 499 ps at 64
 export SCAN_ENABLE_LEAF_SINKS = 48
 
+# clock stage: an input port's buffer becomes a slower delay cell where its hold slack at the fast corner
+# is below 30 ps and its setup stays above 100 ps; at a margin of 15 ps the global route shortened
+# enough port paths again that 264 feedthrough inputs still took hold buffers
+export PORT_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PORT_HOLD_MARGIN = 30
+export PORT_HOLD_SETUP_FLOOR = 100
+
 # the final repair takes the port budgets again on the routed parasitics, as sign-off does, and
 # repairs setup to the configuration's goal of 50 ps with 5 ps in hand
 export ECO_SOURCE_CONSTRAINTS = $(PROJECT_DIR)/constraints/func.sdc
