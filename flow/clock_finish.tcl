@@ -197,6 +197,21 @@ if {[info exists ::env(PORT_HOLD_CELLS)] && $::env(PORT_HOLD_CELLS) ne ""} {
     }
     estimate_parasitics -placement
     utl::report "ports: $sized port buffers made delay cells, $short port paths still below the hold margin"
+
+    # sign-off wants a buffer at every port, and the repair after the tree removed the one of
+    # lane_rst_n3 in a trial, so every buffer that stands alone at a data port is kept
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [regexp {^(cclk|lclk\d)$} [$bterm getName]]} {
+            continue
+        }
+        set cells [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+        if {[llength $cells] == 1 && [regexp {^(BUF|HB)} [[[lindex $cells 0] getMaster] getName]]} {
+            set_dont_touch [get_cells [[lindex $cells 0] getName]]
+            incr kept
+        }
+    }
+    utl::report "ports: $kept port buffers kept from later repair"
 }
 
 # case analysis holds scan_en constant, which hides the slew of its tree from repair, while
