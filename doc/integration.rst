@@ -55,20 +55,23 @@ Release 2.0 builds the function of release 1.1 through the whole flow as the
 block's next full build (Accentor-ILV floorplan and clocking, Release 2.0).
 ``make signoff-2`` lays it out under ``build/rel2/``, runs the sign-off of
 ``signoff/accentor_ilv_2.toml`` and writes the hand-off into
-``build/rel2/handoff/``. The figures below come from trial 3 of release 2.0,
-the layout of commit 11a6703, which has not been signed off. Run record r07
-confirms or replaces them. For the top it changes the following:
+``build/rel2/handoff/``. The figures below come from the build of commit
+c6e59cd and the hand-off that it wrote, which run record ``r07_release_2``
+records together with its sign-off. For the top it changes the following:
 
 * The ports, their function, the registers and the software sequence of
   release 1.1 stay as they are.
-* The outline grows from 132.516 x 265.032 um to 133.704 x 267.408 um
-  (35,754 um2), which still fits within the outline frozen at RTL freeze.
+* The outline grows from 132.516 x 265.032 um to 133.758 x 267.516 um
+  (35,782 um2), which still fits within the outline frozen at RTL freeze.
 * Every pin keeps its edge, layer, shape and order, and lies at the same share
   of its edge as in release 1.0, on the nearest track (Pins of release 2.0,
   below).
 * Every view is new: the GDS, netlist and SPEF of the new layout, the LEF
   with the new outline and pins, and Liberty and SDC views with the new clock
   arrivals. The hand-off adds a list of the spare cells.
+* The Liberty views keep the pins and timing arcs of release 1.1, and the
+  budgets of the SDC views move with the clock arrivals, by at most 27.1 ps
+  (Clocks of release 2.0, below).
 * The scan chains change in length, and the capture window of ``scan_en`` is
   far shorter than in release 1.0 (Scan of release 2.0, below).
 
@@ -77,10 +80,10 @@ Pins of release 2.0
 
 The pin script places each pin at the place of release 1.0 (Pins, below)
 scaled by the ratio of the two outlines along its edge, on the nearest track
-of its layer. Every pin lies within 0.024 um of its scaled place. The pins on
-the east edge move east with it by 1.188 um, and those on the north edge move
-north by 2.376 um. The positions below are pin centres (final DEF of trial 3
-of release 2.0).
+of its layer. In the LEF of the hand-off every pin lies within 0.024 um of its
+scaled place. The pins on the east edge move east with it by 1.242 um, and
+those on the north edge move north by 2.484 um. The positions below are pin
+centres, read from that LEF.
 
 .. list-table::
    :header-rows: 1
@@ -90,47 +93,48 @@ of release 2.0).
      - Position (um)
    * - West
      - ``ft_out[415:0]``
-     - y = 1.404 to 265.836, bit k at the height of ``ft_in[k]``
+     - y = 1.404 to 265.932, bit k at the height of ``ft_in[k]``
    * - West
      - ``host_data0`` to ``host_data3``
-     - y = 1.500 to 67.116, 67.788 to 133.404, 134.028 to 199.500 and
-       200.316 to 265.932
+     - y = 1.500 to 67.164, 67.788 to 133.452, 134.076 to 199.596 and
+       200.412 to 266.028
    * - West
      - ``lclk0`` to ``lclk3``
-     - y = 33.996, 100.284, 166.524 and 232.812
+     - y = 34.044, 100.284, 166.572 and 232.908
    * - West
      - ``lane_rst_n0`` to ``lane_rst_n3``
-     - y = 34.620, 100.908, 167.196 and 233.436
+     - y = 34.668, 100.956, 167.244 and 233.532
    * - East
      - ``ft_in[415:0]``
-     - y = 1.404 to 265.836
+     - y = 1.404 to 265.932
    * - East
      - ``line_data0[199:0]``
-     - y = 1.308 to 121.260
+     - y = 1.308 to 121.308
    * - East
      - ``cfg_in_data[31:0]``
-     - y = 121.692 to 132.252
+     - y = 121.740 to 132.348
    * - East
      - ``cfg_in_valid``, ``cfg_in_ready``, ``core_rst_n``, ``cclk``,
        ``line_valid``, ``cfg_out_ready``, ``cfg_out_valid``
-     - y = 132.588, 132.972, 133.404, 133.644, 134.028, 134.316 and 134.700
+     - y = 132.636, 133.020, 133.452, 133.692, 134.076, 134.364 and 134.748
    * - East
      - ``cfg_out_data[31:0]``
-     - y = 134.988 to 145.548
+     - y = 135.036 to 145.596
    * - East
      - ``line_data1[199:0]``
-     - y = 146.124 to 265.932
+     - y = 146.172 to 266.028
    * - North
      - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - x = 3.036 to 130.668, chain by chain from the west
+     - x = 3.036 to 130.716, chain by chain from the west
    * - North
      - ``scan_en``, ``scan_mode``
-     - x = 64.908 and 68.796
+     - x = 64.956 and 68.796
 
-The largest move along an edge is 2.352 um, near the north ends of the west
-and east edges (``ft_out[409]`` and ``ft_in[409]`` among others), and 1.152 um
-at the east end of the north edge. Neighbouring feedthrough bits lie 0.624 to
-0.720 um apart.
+The largest move along an edge is 2.448 um, at the north ends of the west and
+east edges (``host_data3[99:92]`` and ``ft_out[415:408]`` on the west,
+``line_data1[199:191]`` and ``ft_in[415:408]`` on the east), and 1.200 um at
+the east end of the north edge (``scan_in[15]`` and ``scan_out[15]``).
+Neighbouring feedthrough bits lie 0.624 to 0.720 um apart.
 
 The ``VDD`` and ``VSS`` straps on M9 keep their number, width and x positions
 (Power, below) and run from y = 1.071 to 266.229 um.
@@ -141,7 +145,7 @@ Clocks of release 2.0
 The trees are built as in release 1.0, with the macros clocked 45 ps early at
 SS. Each spare flop is a sink of the tree of the unit that it serves.
 
-.. list-table:: Clock trees of trial 3 of release 2.0 (targets report)
+.. list-table:: Clock trees of release 2.0 (targets report, run record ``r07_release_2``)
    :header-rows: 1
 
    * - Clock
@@ -150,43 +154,87 @@ SS. Each spare flop is a sink of the tree of the unit that it serves.
      - Insertion at FF (ps)
      - Skew at FF (ps)
    * - ``cclk``
-     - 267.6
-     - 59.1
-     - 152.9
-     - 37.6
+     - 276.4
+     - 67.8
+     - 160.1
+     - 42.0
    * - ``lclk0``
-     - 169.4
-     - 39.6
-     - 91.7
-     - 23.8
+     - 162.4
+     - 31.2
+     - 87.0
+     - 16.2
    * - ``lclk1``
      - 150.4
-     - 50.0
-     - 84.3
-     - 29.5
+     - 30.7
+     - 83.1
+     - 17.9
    * - ``lclk2``
-     - 165.3
-     - 42.9
-     - 89.1
-     - 26.3
+     - 155.9
+     - 48.8
+     - 86.7
+     - 29.5
    * - ``lclk3``
-     - 177.9
-     - 43.1
-     - 96.1
-     - 25.7
+     - 168.4
+     - 36.3
+     - 90.7
+     - 19.6
 
-The mean arrivals at the port registers, and with them the budgets of the SDC
-views, come from the sign-off and the views of release 2.0, which trial 3 did
-not produce. The Gray pointer buses of trial 3 read at most 100.2 ps of spread
-and 163.5 ps of delay at SS, well within their bounds.
+The SDC views count every port budget from the mean arrival of its clock at
+the port registers, with the clock pins undriven (Clocks, below). They carry
+the late budgets at SS and the early ones at FF. The table gives these
+arrivals and their change from the views of release 1.1. Every budget of one
+clock moves by the same amount, for example ``cfg_in_valid`` reads 684.0 ps
+late and 120.0 ps early, against 686.0 ps and 120.9 ps in release 1.1.
+
+.. list-table:: Mean arrivals in the SDC views of release 2.0
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at SS (ps)
+     - Change from release 1.1 (ps)
+     - Mean arrival at FF (ps)
+     - Change from release 1.1 (ps)
+   * - ``cclk``
+     - 199.0
+     - -2.0
+     - 120.0
+     - -0.9
+   * - ``lclk0``
+     - 94.0
+     - -2.1
+     - 57.4
+     - -1.0
+   * - ``lclk1``
+     - 92.5
+     - -4.8
+     - 56.3
+     - -3.7
+   * - ``lclk2``
+     - 95.5
+     - +4.9
+     - 58.2
+     - +2.3
+   * - ``lclk3``
+     - 96.1
+     - -27.1
+     - 58.7
+     - -14.1
+
+A top that clocks its registers facing the block at the arrivals of release
+1.1 must move them by these amounts, or the difference comes out of its share
+of the path. The ``lclk3`` budgets move most, because that tree now reaches
+its port registers 27.1 ps earlier at SS.
+
+The Gray pointer buses read at most 88.3 ps of spread and 151.5 ps of delay at
+SS and 40.9 ps and 69.7 ps at FF, all on read pointer 2, and the table of the
+hand-off marks all eight met.
 
 Scan of release 2.0
 ~~~~~~~~~~~~~~~~~~~
 
 The block holds 14,727 scan flops in 16 chains, and the 52 clock gates take
-``scan_en`` as their test enable. The lengths below are those of the scan
-stitch of trial 3. The polarity follows from the length, as for release 1.0,
-until the shift simulation of run record r07 traces it.
+``scan_en`` as their test enable. The scan shift simulation of the build
+traced every chain with the lengths and polarities below.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +277,7 @@ release 1.0 (Scan enable, below), and the table below gives its figures in
 shift mode. The functional constraints give the same arrivals and a
 ``cclk`` window 2 ps shorter.
 
-.. list-table:: ``scan_en`` in shift mode at SS (trial 3 of release 2.0)
+.. list-table:: ``scan_en`` in shift mode at SS (run record ``r07_release_2``)
    :header-rows: 1
 
    * - Domain
@@ -243,54 +291,55 @@ shift mode. The functional constraints give the same arrivals and a
    * - ``cclk``
      - 8,371
      - 52
-     - 398.8
-     - 256.1
-     - 81.6 to 223.4
-     - 365.7
-     - -21.3
+     - 375.6
+     - 264.9
+     - 89.6 to 226.7
+     - 370.1
+     - -27.3
    * - ``lclk0``
      - 1,589
      - 0
-     - 336.9
-     - 273.0
-     - 88.6 to 112.6
-     - 346.5
-     - -143.9
+     - 353.1
+     - 277.4
+     - 82.8 to 106.0
+     - 366.4
+     - -154.9
    * - ``lclk1``
      - 1,589
      - 0
-     - 339.1
-     - 255.2
-     - 83.1 to 107.6
-     - 353.1
-     - -133.0
+     - 342.5
+     - 261.6
+     - 81.1 to 105.2
+     - 363.0
+     - -140.2
    * - ``lclk2``
      - 1,589
      - 0
-     - 337.0
-     - 265.6
-     - 87.5 to 109.5
-     - 348.8
-     - -138.9
+     - 347.8
+     - 268.5
+     - 82.9 to 108.5
+     - 362.5
+     - -144.9
    * - ``lclk3``
      - 1,589
      - 0
-     - 345.6
-     - 269.3
-     - 93.8 to 118.4
-     - 348.4
-     - -132.6
+     - 347.3
+     - 276.1
+     - 84.2 to 111.3
+     - 363.0
+     - -153.5
 
-The top must therefore change ``scan_en`` at the block's port at least 0.37 ns
+The top must therefore change ``scan_en`` at the block's port at least 0.38 ns
 before the first capture edge and no earlier than 0.02 ns before the last
 shift edge, measured from those edges at the clock ports. The same window
-applies on the way back. The lane clocks alone need 0.36 ns before the edge
-and allow a change 0.13 ns before it. Any skew of the top between ``scan_en``
+applies on the way back. The lane clocks alone need 0.37 ns before the edge
+and allow a change 0.14 ns before it. Any skew of the top between ``scan_en``
 and the clock ports adds to both figures. The capture edge must come at least
 0.35 ns after the last shift edge, less than half a ``cclk`` cycle at the
 functional period (881.5 ps). The latest arrival is at the SE pin of
-``u_interleaver1.g_path[1].current_row[138]``, and the hold figure comes from
-``u_feedthrough.west_stage[187]``.
+``u_encoder0.codeword[70]``, the settling figure comes from the clock gate
+``u_interleaver0.g_path[0].u_current_gate.u_icg``, and the hold figure from
+``u_deskew.lookup_valid[4]``.
 
 Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,18 +349,127 @@ inside it (Accentor-ILV floorplan and clocking, Spare cells of release 2.0),
 all named ``spare_*``. They connect to no port. ``make handoff`` writes
 ``spare_cells.txt`` from the final DEF into the hand-off, and the manifest
 lists it with its checksum. The list gives the count of each master and then
-every spare and tie cell with its master, lower-left corner in um and
-orientation.
+every spare and tie cell with its master, lower-left corner in um,
+orientation and, for a flop, its clock.
+
+The list holds 432 cells in 36 groups, ``spare_00`` to ``spare_35``, each
+with the same twelve cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Cells in each group
+     - Cells in the block
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - 36
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 36
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - 36
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 72
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 72
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - 36
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 36
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 36
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - 36
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 36
+
+Every spare flop has a clock: 21 on ``cclk``, 4 on ``lclk0``, 3 on
+``lclk1``, 3 on ``lclk2`` and 5 on ``lclk3``. The netlist view clocks each of
+them from the same tree as the list names.
+
+Views read
+~~~~~~~~~~
+
+Each view of the hand-off was read with the open tools as a top reads it and
+compared with the same view of release 1.1. Every read ran without an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read with
+     - Result
+   * - LEF
+     - ``read_lef`` in OpenROAD, after the ASAP7 technology LEF
+     - One ``CLASS BLOCK`` macro of 133.758 x 267.516 um with 1,747 pins:
+       1,711 signal pins on M4 and 34 on M5, and ``VDD`` and ``VSS`` as
+       twelve M9 straps each. Obstructions cover M1 to M9. Names,
+       directions, edges, layers, shapes and the order on every edge equal
+       those of release 1.1.
+   * - Liberty, slow and fast
+     - ``read_liberty`` in OpenSTA
+     - Cell ``accentor_ilv`` with the 1,745 signal pins and the 3,496 timing
+       arc sets of release 1.1 at each corner (871 setup and 871 hold
+       checks, 1,734 clock-to-output arcs, and a minimum period, a pulse
+       width and both clock-tree paths on each clock). At SS the ``cclk``
+       tree path is 224.4 ps at zero slew (230.2 ps in release 1.1) and its
+       minimum period 818.4 ps (860.3 ps).
+   * - Netlist and SPEF
+     - ``read_verilog``, ``link_design`` and ``read_spef`` in OpenSTA, with
+       the ASAP7 SS and FF Liberty of the flow and the macro Liberty
+     - 63,898 instances (12 macros and 14,853 flops), 66,571 nets and 1,745
+       ports. Every connected driver has parasitics. The 847 drivers without
+       them drive nothing: 407 half-adder ``CON`` outputs, the 360 outputs
+       of the spare cells and 80 unused macro read bits.
+   * - SDC, functional
+     - ``read_sdc`` on the linked netlist and SPEF
+     - Five clocks, ``cclk`` at 881.5 ps and the lane clocks at 941 ps, and
+       no unconstrained endpoint. The worst setup slack is 68.9 ps at SS
+       and the worst hold slack 11.1 ps at FF.
+   * - SDC, scan shift
+     - ``read_sdc`` on the linked netlist and SPEF
+     - Five clocks at 10 ns. 3,952 endpoints are unconstrained (below).
+   * - GDS
+     - KLayout in batch mode
+     - One top cell ``accentor_ilv`` with a bounding box of 133.758 x
+       267.516 um from the origin, 253 cells and 43 layer and datatype
+       pairs. Pin shapes and labels lie on M4, M5 and M9, and
+       ``fakeram7_64x256`` and ``fakeregfile_64x64`` are empty cells.
+   * - Spare list
+     - count of each master and of the clocks of the flops
+     - As given in Spare cells of release 2.0, above.
+   * - Gray pointer table
+     - reading of the table
+     - Eight buses, all met, equal to the targets report.
+
+Two results concern a top that times the block from these views, and release
+1.1's views show both. The SDC views carry one early budget per port, taken at
+FF, so a hold check at SS with them fails on 20 bits of ``ft_in`` at the
+feedthrough's east stage, by up to 14.4 ps (158 endpoints and 31.9 ps for
+release 1.1). Hold must therefore be checked at FF with these views, where it
+holds. The block's own constraints count the budgets from a register clock pin
+at each corner. In the shift view, OpenSTA passes only the falling clock edge
+through an ``ICGx1`` whose test enable is held at 1, so the 3,952 endpoints
+that depend on a gated clock count as unconstrained. With that constant
+removed, only the SE pins stay unconstrained.
 
 Not yet measured
 ~~~~~~~~~~~~~~~~
 
-Trial 3 was not signed off and has no views. The mean arrivals at the port
-registers, the budgets of the SDC views, the sign-off slack, the crossing
-count, the power and the static drop of release 2.0 are therefore not given
-here. Run record r07 gives them from the sign-off of ``accentor_ilv_2``. The
-flow's own final figures for trial 3 are +56.9 ps of setup at SS and +9.5 ps
-of hold at FF.
+The sign-off slack, the mean arrivals at the port registers with a driver on
+each clock pin, the crossing count, the power and the static drop of release
+2.0 come from the sign-off of ``accentor_ilv_2`` in run record
+``r07_release_2`` and are not repeated here. The flow's own report of the
+final database gives +55.7 ps of setup and +13.5 ps of hold over both corners.
 
 Hand-off views
 --------------
