@@ -940,9 +940,9 @@ layout against the routed release 1.0 block (run record ``r05_closure``) and
 the release 1.1 ECO (run record ``r06_lane_id``).
 
 A paragraph that begins with "As built" gives what the build does where it
-differs from the budget or adds to it. Its figures are those of trial 3 of
-release 2.0, the layout of commit 11a6703, until the release's run record
-replaces them. The Makefile's release 2.0 targets build the variant
+differs from the budget or adds to it. Its figures are those of the release
+2.0 layout (run record ``r07_release_2``), the build of commit c6e59cd. The
+Makefile's release 2.0 targets build the variant
 (``make rel2-synth``, ``rel2-place``, ``rel2-final``, ``rel2-eco``,
 ``rel2-targets``, ``rel2-checks`` and ``signoff-2``) with the settings of
 ``flow/config_2.mk``, which includes ``flow/config.mk`` and sets only what
@@ -1009,12 +1009,12 @@ below), the routed utilisation will read slightly below 53%, well within the
 point of the target.
 
 As built, the floorplan script counted 9,502.5 um2 of synthesised cells with
-their scan flops and 43 um2 of spare cells (``FLOORPLAN_SPARE_AREA``). It gave
-a die of 133.704 x 267.408 um (35,754 um2) with a core of 131.544 x 265.140
-um. The spare cells as built take 47.8 um2, 4.8 um2 more than the setting
-counts, which is about 0.01 points of utilisation. In trial 3 of release 2.0
-the routed block reads 53.1%, with 64,254 cells besides taps and fill
-(10,219 um2), 432 spare and tie cells among them.
+their scan flops and 48 um2 of spare cells (``FLOORPLAN_SPARE_AREA``), the
+area that the spare cells take as built (47.8 um2). It gave the die of the
+estimate, 133.758 x 267.516 um (35,782 um2), with a core of 131.598 x 265.140
+um. In the release 2.0 layout the routed block reads 53.0%, with 63,886 cells
+besides taps and fill (10,215 um2), 432 spare and tie cells among them. SLVT
+cells are 3.4% of them (2,193).
 
 Pins of release 2.0
 ~~~~~~~~~~~~~~~~~~~
@@ -1035,9 +1035,10 @@ and puts the pin on the nearest track of its layer. The floorplan check
 (``scripts/check_floorplan.py --reference``) fails the placed layout when a
 port leaves its edge, changes its order on that edge or lies more than 1 um
 from its scaled place. The ``[frozen]`` table compares the ports and the pin
-order with the same placed layout of release 1.0. The integration notes give
-the pin positions of trial 3 of release 2.0 (Release 2.0, Pins of release
-2.0).
+order with the same placed layout of release 1.0. On the nearest tracks,
+neighbouring feedthrough pins lie 0.624 to 0.720 um apart. The integration
+notes give the pin positions of the release 2.0 layout (Release 2.0, Pins of
+release 2.0).
 
 Columns of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1084,12 +1085,12 @@ the deskew control that it joins. The release 1.1 ECO put it there (run record
 ``r06_lane_id``). As for every other unit, no region or fence holds it, and
 timing-driven placement is expected to put it beside the cells it connects to.
 
-As built, the banks stand from x = 84.35 to 117.60 um, so the read and
-crossbar column is 58.01 um wide and the east channel 15.03 um. The macros of
-the two southern bands keep their places of release 1.0, and those of the two
-northern bands stand 2.16 um higher. The gap between the north and south
-banks runs from y = 96.48 to 170.64 um, 74.16 um, because the banks keep 3.78
-um in all between each other and to the core edges.
+As built, the columns are those of the table, with the banks from x = 84.40
+to 117.65 um. The macros of the two southern bands stand at the heights of
+release 1.0, and those of the two northern bands 2.16 um higher. The gap
+between the north and south banks runs from y = 96.48 to 170.64 um, 74.16 um,
+because the banks keep 3.78 um in all between each other and to the core
+edges.
 
 Cells and inserted buffers of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1226,21 +1227,22 @@ outside the inserted buffers. In release 1.0 the 581 cells of the ``scan_en``
 string fell into slew repair (365) and setup repair by rebuffering (216), so
 the table takes them out of those classes as above.
 
-.. list-table:: Inserted buffers by class, as built (trial 3 of release 2.0)
+.. list-table:: Inserted buffers by class, as built (release 2.0 layout, run
+   record ``r07_release_2``)
    :header-rows: 1
 
    * - Class
      - Release 1.0
      - Release 2.0 budget
-     - Trial 3 of release 2.0
+     - Release 2.0 as built
    * - Port buffers
      - 1,706
      - 1,706
-     - 1,706
+     - 1,705
    * - Slew, capacitance and fanout repair outside ``scan_en``
      - 1,153
      - 1,180
-     - 1,081
+     - 1,110
    * - ``scan_en`` tree
      - 581
      - about 320
@@ -1248,41 +1250,59 @@ the table takes them out of those classes as above.
    * - Setup repair on data paths
      - 202
      - 300
-     - 311
+     - 300
    * - Hold, functional paths
      - 20
      - 20
-     - 56
+     - 62
    * - Hold, shift paths
      - 71
      - 71
-     - 77
+     - 108
    * - Hold, macro inputs
      - 2,126
      - 2,126
-     - 1,763
+     - 1,945
    * - Hold, ports
      - 505
      - about 120
-     - 660
+     - 21
    * - Inserted by the flow in all
      - 6,364
      - about 5,840
-     - 6,009
+     - 5,606
    * - Clock tree buffers (not counted)
      - 509
      - about 540
-     - 561
+     - 572
    * - Spare buffers and inverters (not counted)
      - 
      - 96
      - 108
 
-The total stays below release 1.0's 6,364, although two classes are well off
-their budget. No script of the build clocks the first feedthrough stage at the
-mean arrival, and hold at ports takes 660 cells (590 at ``ft_in``, 61 at
-``cfg_in_data`` and 7 at ``scan_in``). Hold at macro inputs takes 1,763 cells
-with the lead unchanged at 45 ps.
+No script of the build clocks the first feedthrough stage at the mean
+arrival. The clock stage (``flow/clock_finish.tcl``) instead slows the input
+ports whose hold is short. Where hold from an input port reads below 30 ps at
+FF (``PORT_HOLD_MARGIN``), its port buffer is replaced by the first delay cell
+of ``PORT_HOLD_CELLS`` (``HB1xp67`` to ``HB4xp67``) that brings it to 30 ps,
+unless setup from the port would fall below 100 ps
+(``PORT_HOLD_SETUP_FLOOR``). The clock stage then keeps every buffer that
+stands alone at a data port out of later repair, because in one trial the
+repair after the tree removed the buffer of ``lane_rst_n3`` and sign-off's
+port buffer check failed on it. In the release 2.0 layout 475 port buffers
+became delay cells, 65 port paths stayed below 30 ps, and 1,734 port buffers
+were kept out of repair.
+
+Hold at ports then takes 21 cells (10 at ``ft_in``, 7 at ``scan_in``, 3 at
+``cfg_out_ready`` and 1 at ``cfg_in_valid``). Trial 3 of release 2.0, built
+before the port buffers changed, took 660 (590 at ``ft_in``, 61 at
+``cfg_in_data`` and 7 at ``scan_in``). The delay cells keep their port buffer
+names and count as port buffers. Hold at macro inputs takes 1,945 cells with
+the lead unchanged at 45 ps. The total stays below both release 1.0's 6,364
+and the budget. Functional and shift hold take 62 and 108 cells, well over
+their budgets of 20 and 71. Of the functional ones, 39 sit between the
+message registers of the mappers and the output registers of the
+interleavers.
 
 Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1383,15 +1403,15 @@ rows about its grid point, and detailed placement legalises them. The logic
 and tie cells are don't-touch. The flops are not, because each is connected
 before the tree is built to the net of the nearby ungated flops of its unit's
 clock, and the tree builder then moves it to a leaf like any other sink. In
-trial 3 of release 2.0 21 spare flops are on ``cclk``, four each on
-``lclk0``, ``lclk2`` and ``lclk3`` and three on ``lclk1``. The farthest
-register of any unit (``u_front_end0``) lies 23.2 um from a spare cell,
+the release 2.0 layout 21 spare flops are on ``cclk``, four on ``lclk0``,
+three each on ``lclk1`` and ``lclk2`` and five on ``lclk3``. The farthest
+register of any unit (``u_front_end0``) lies 22.7 um from a spare cell,
 against the targets report's limit of 25 um.
 
 ``scripts/spare_list.py`` writes the hand-off's list (``spare_cells.txt``)
 from the final DEF: the count of each master, then every spare and tie cell
-with its master, lower-left corner and orientation. The clock of each spare
-flop is given only in the spare-cell report of the placement stage.
+with its master, lower-left corner and orientation, and for each spare flop
+the clock port that its tree traces back to.
 
 Scan enable of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1421,10 +1441,10 @@ port a trunk with a buffer every 100 um or less reaches the root. Every
 buffer is a BUFx12f or BUFx16f. The tree is don't-touch, because timing repair
 takes a net that case analysis holds constant for idle logic and would trade
 its buffers for smaller cells. Leaves of 48 sinks gave 478 ps to the last pin
-at placement, against 487 ps at 40 and 499 ps at 64. In trial 3 of release
-2.0 the tree reaches 14,779 SE pins (14,727 scan flops and 52 clock gates)
+at placement, against 487 ps at 40 and 499 ps at 64. In the release 2.0
+layout the tree reaches 14,779 SE pins (14,727 scan flops and 52 clock gates)
 through 355 buffers (308 leaves, 39, 5 and 1 above them, and 2 on the trunk),
-and the latest pin sees the enable 398.8 ps after the port at SS.
+and the latest pin sees the enable 375.6 ps after the port at SS.
 
 Scan of release 2.0
 ~~~~~~~~~~~~~~~~~~~
@@ -1455,7 +1475,7 @@ synchroniser flops stay off the chains.
 The longest chain of each domain may be at most 10% over the mean of its
 domain. A load takes 1,047 shifts, 10.5 us at 100 MHz.
 
-As built, the ``cclk`` chains of trial 3 of release 2.0 hold 8,371 flops, one
+As built, the ``cclk`` chains of the release 2.0 layout hold 8,371 flops, one
 fewer than the table, and the integration notes give the length of every chain
 (Release 2.0, Scan of release 2.0). The floorplan check fails a layout whose
 longest chain lies more than 10% over its domain's mean (``--chain-spread
@@ -1505,7 +1525,9 @@ limits. The targets report judges them on the routed database.
      - at most 89.1 ps and 147.9 ps
      - 250 ps and 600 ps
 
-As built, trial 3 of release 2.0 meets every target of the table. The
+As built, the release 2.0 layout meets every target of the table. At SS
+``cclk`` has 276.4 ps of insertion and 67.8 ps of skew, and each lane clock at
+most 168.4 ps and 48.8 ps. At FF ``cclk`` has 160.1 ps and 42.0 ps. The
 integration notes give the insertion and skew of every clock and the Gray
 pointer figures (Release 2.0, Clocks of release 2.0).
 
@@ -1683,7 +1705,8 @@ hand, and hold to 8 ps at every end that reads below 8 ps at FF
      - 55 ps
      - 8 ps, at ends below it only
 
-In trial 3 of release 2.0 the final repair lifted setup at SS from +45.1 ps
-to +56.9 ps. Hold at FF read +9.5 ps before and after, so no end was padded,
-and 25 nets were routed again. Sign-off of ``accentor_ilv_2`` has not run on this
-layout, so the gain from the flow to sign-off is not yet measured on it.
+In the release 2.0 layout the final repair lifted setup at SS from +50.4 ps
+to +56.2 ps. Hold at FF read +13.5 ps before and after, so no end was padded,
+and 12 nets were routed again. The final report then reads setup of +55.7 ps
+and hold of +13.5 ps. Run record ``r07_release_2`` gives the sign-off of this
+layout and the gain from the flow to sign-off.
