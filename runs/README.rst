@@ -160,3 +160,30 @@ One row per run that decided something. Setup is the worst slack at SS with
      - 0
      - 0
      - 34,246
+   * - ``r07_release_2`` trial 3, spare cells and ``scan_en`` tree
+     - 11a6703
+     - sign-off, FAIL (record only: no row yet)
+     - +60.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 34,878
+   * - ``r07_release_2`` trial 4, port buffers as delay cells
+     - 0e06f4b
+     - sign-off, FAIL (electrical: ``lane_rst_n3`` lost its port buffer)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 34,892
+   * - ``r07_release_2`` release 2.0, every port buffer kept
+     - c6e59cd
+     - sign-off, PASS (record taken)
+     - +55.7
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 34,892
