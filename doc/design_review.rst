@@ -448,7 +448,7 @@ findings, which the plan and Accentor-ILV floorplan and clocking answer.
        repair reads the port budgets again on the routed parasitics, repairs
        setup to 55 ps and pads every hold end below 8 ps to 8 ps.
      - sign-off of ``accentor_ilv_2``, with the flow's own slack at each
-       stage beside it in run record r07
+       stage beside it in run record ``r07_release_2``
    * - 43
      - The changes of release 2.0 would land in files that build releases 1.0
        and 1.1. The layout was written under the top's name, the macro lead

@@ -1281,8 +1281,14 @@ the table takes them out of those classes as above.
      - 108
 
 No script of the build clocks the first feedthrough stage at the mean
-arrival. The clock stage (``flow/clock_finish.tcl``) instead slows the input
-ports whose hold is short. Where hold from an input port reads below 30 ps at
+arrival. Measured at the clock stage of release 1.0, that stage already sits
+within 2 ps of the mean; it reads about 20 ps late only because the hold check
+from a port launches at the mean register's early clock and captures at the
+stage's late one under the 5% derates, and because port buffering gave every
+port the fastest delay cell. An earlier clock would have taken the lead from
+the skew limit and moved the hold problem to the second stage. The clock stage
+(``flow/clock_finish.tcl``) instead slows the input ports whose hold is
+short. Where hold from an input port reads below 30 ps at
 FF (``PORT_HOLD_MARGIN``), its port buffer is replaced by the first delay cell
 of ``PORT_HOLD_CELLS`` (``HB1xp67`` to ``HB4xp67``) that brings it to 30 ps,
 unless setup from the port would fall below 100 ps
