@@ -908,3 +908,11 @@ macro inputs stay, because the macro clock pins keep their lead of 45 ps. The
 recovery comes from the hold cells at the feedthrough input and from a
 designed ``scan_en`` tree of about 320 buffers, which replaces the 581 that
 repair built.
+
+The release 2.0 layout (run record ``r07_release_2``) came out at
+133.758 x 267.516 um (35,782 um2), 53.0% utilisation and 63,886 placed cells
+besides taps and fill, 164 fewer than the budget. The flow inserted 5,606
+buffers, 234 fewer than budgeted, and 355 of them form the ``scan_en`` tree.
+The spare cells came to 432 with their tie cells, 80 more than budgeted,
+because each group has two tie cells and a second AND-OR gate and the grid
+of 33 um needs 36 groups on the larger core.
