@@ -379,24 +379,23 @@ buffer-census:
 
 # the whole sign-off: layout to GDS with the ECO stage, the views, the checksum of the 1.0 layout, the
 # sign-off command, the own checks, then the scan-enable and buffer reports and the hand-off folder;
-# then release 1.1, whose layout is built from the 1.0 database, and release 2.0, built from its own
-# netlist, both while the 1.0 sign-off runs, and their own sign-offs, checks and hand-offs side by side.
+# then release 1.1, whose layout is built from the 1.0 database while the 1.0 sign-off runs, with its
+# own sign-off, checks and hand-off; and beside all of it release 2.0, built from its own netlist, with
+# its sign-off, checks and hand-off. The patched sources are written once, ahead of both.
 # Each part runs to its end, and the target fails if any did.
 .PHONY: signoff signoff-release signoff-lane-id own-checks
 
-signoff: eco views
+signoff: eco views $(LANE_ID_APPLIED)
 	mkdir -p $(LANE_ID_DIR) $(REL2_BUILD)
 	status=0; \
 	$(MAKE) rebuild-check || status=1; \
 	$(MAKE) eco-layout > $(LANE_ID_DIR)/layout.log 2>&1 & layout=$$!; \
-	$(MAKE) rel2-layout > $(REL2_BUILD)/layout.log 2>&1 & rel2=$$!; \
+	{ $(MAKE) rel2-layout && $(MAKE) signoff-2-only; } > $(REL2_BUILD)/signoff.log 2>&1 & rel2=$$!; \
 	$(MAKE) signoff-release || status=1; \
-	wait $$layout || { tail -n 30 $(LANE_ID_DIR)/layout.log; exit 1; }; \
-	wait $$rel2 || { tail -n 30 $(REL2_BUILD)/layout.log; exit 1; }; \
-	$(MAKE) signoff-lane-id > $(LANE_ID_DIR)/signoff.log 2>&1 & lane_id=$$!; \
-	$(MAKE) signoff-2-only || status=1; \
-	wait $$lane_id || status=1; \
-	cat $(LANE_ID_DIR)/signoff.log; \
+	wait $$layout || { tail -n 30 $(LANE_ID_DIR)/layout.log; status=1; }; \
+	$(MAKE) signoff-lane-id || status=1; \
+	wait $$rel2 || status=1; \
+	cat $(REL2_BUILD)/signoff.log; \
 	exit $$status
 
 signoff-release:
