@@ -385,7 +385,7 @@ buffer-census:
 # Each part runs to its end, and the target fails if any did.
 .PHONY: signoff signoff-release signoff-lane-id own-checks
 
-signoff: eco views $(LANE_ID_APPLIED)
+signoff: eco views eco-rtl
 	mkdir -p $(LANE_ID_DIR) $(REL2_BUILD)
 	status=0; \
 	$(MAKE) rebuild-check || status=1; \
