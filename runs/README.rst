@@ -187,3 +187,12 @@ One row per run that decided something. Setup is the worst slack at SS with
      - 0
      - 0
      - 34,892
+   * - ``r07_release_2`` clean run of releases 1.0, 1.1 and 2.0
+     - 1385031
+     - sign-off of all three from a fresh clone, PASS; ``--release`` of 2.0 PASS
+     - +55.7
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 34,892
