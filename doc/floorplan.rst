@@ -1716,3 +1716,172 @@ to +56.2 ps. Hold at FF read +13.5 ps before and after, so no end was padded,
 and 12 nets were routed again. The final report then reads setup of +55.7 ps
 and hold of +13.5 ps. Run record ``r07_release_2`` gives the sign-off of this
 layout and the gain from the flow to sign-off.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the ``REVISION`` register (Accentor-ILV specification,
+Release 2.1) as a metal-only change of the routed release 2.0 database. The
+die, rows, pins, grid and every placed cell stay as release 2.0 built them.
+The change connects spare cells with new wires on M2 to M4, through V1 to V3,
+with the via landings on M1, and leaves M5 to M9 and V4 to V8 as they are.
+The [frozen] table of ``signoff/accentor_ilv_2_1.toml`` compares the base
+layers, ports, pins and outline with the final release 2.0 DEF and lists the
+layers that the change leaves alone. The grid's shapes on M1 to M4 and V1 to V3
+are left to the sign-off's grid and drop checks.
+
+Spare cells of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decode of address 0x0E, its qualification by the waiting read response
+and the terms of bits 0 and 9 take nine spare gates from groups 18, 14 and 19,
+which stand in the gap between the upper and lower banks beside the
+configuration unit (18 at 83.5, 132.8 um among the ``request_word`` flops, 14
+at 82.9, 103.7 um and 19 at 115.9, 133.1 um). Group 18 has one NOR2, and the
+decode needs three, so the two other NOR2 come from the nearest groups.
+``eco/revision_spares.txt`` lists every connection.
+
+.. list-table:: Spare gates of the change
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Inputs
+   * - ``spare_18_nand_0`` (NAND2)
+     - ``revision_address_76``
+     - ``request_word[7]`` and ``[6]``, each from its flop's QN
+   * - ``spare_18_nand_1`` (NAND2)
+     - ``revision_address_54``
+     - ``request_word[5]`` and ``[4]``
+   * - ``spare_18_nor`` (NOR2)
+     - ``revision_address_high``, bits 7:4 all 0
+     - the two NAND2 outputs
+   * - ``spare_19_nor`` (NOR2)
+     - ``revision_address_32``, bits 3:2 both 1
+     - ``request_word[3]`` and ``[2]``
+   * - ``spare_18_ao22`` (AO22 as AND2)
+     - ``revision_address_72``, bits 7:2 equal 000011
+     - the two terms above; B1 and B2 stay on the group's tie low
+   * - ``spare_14_nand_0`` (NAND2)
+     - ``revision_held_or_0``
+     - ``request_word[0]`` and the complement of ``response_pending``
+       (``net19167``, the output of ``load_slew19167``)
+   * - ``spare_14_nor`` (NOR2)
+     - ``revision_address_10``, bits 1:0 equal 10 and no response waiting
+     - ``request_word[1]`` and ``revision_held_or_0``
+   * - ``spare_18_ao21`` (AO21)
+     - ``revision_response_0``, the new data input of ``response_data[0]``
+     - the two terms and the old data input (``_050051_``)
+   * - ``spare_14_ao21`` (AO21)
+     - ``revision_response_9``, the new data input of ``response_data[9]``
+     - the two terms and the old data input (``_042322_``)
+
+Each ``request_word`` flop drives QN, the complement of its bit, so the
+decode is written on the complements. No tie cell changes its connections
+other than losing the inputs that the change takes.
+
+.. list-table:: Spare cells left in the groups of the change
+   :header-rows: 1
+
+   * - Group
+     - Taken
+     - Left
+   * - 18
+     - NAND2 x 2, NOR2, AO22, AO21
+     - INV x 2, BUF, XOR2, flop, both ties
+   * - 14
+     - NAND2, NOR2, AO21
+     - NAND2, INV x 2, BUF, AO22, XOR2, flop, both ties
+   * - 19
+     - NOR2
+     - NAND2 x 2, INV x 2, BUF, AO22, AO21, XOR2, flop, both ties
+
+The other 33 groups keep all of their cells, so 351 of the 360 spare gates
+and flops stay free.
+
+Nets of release 2.1
+~~~~~~~~~~~~~~~~~~~
+
+Wire is estimated as the half perimeter of each net's pins in the release 2.0
+database. A tap adds the new pin to an existing net, which keeps its wires and
+gains a branch.
+
+.. list-table:: New and tapped nets, estimated wire
+   :header-rows: 1
+
+   * - Net
+     - Kind
+     - Wire (um)
+   * - ``revision_address_76``, ``_54``, ``_high``
+     - new, within group 18
+     - 0.9, 1.4, 1.9
+   * - ``revision_address_32``
+     - new, group 19 to group 18
+     - 34.3
+   * - ``revision_address_72``
+     - new, group 18 to both AO21
+     - 30.8
+   * - ``revision_held_or_0``
+     - new, within group 14
+     - 0.3
+   * - ``revision_address_10``
+     - new, group 14 to both AO21
+     - 29.8
+   * - ``revision_response_0``, ``revision_response_9``
+     - new, AO21 to the flop's D
+     - 8.0, 23.8
+   * - ``request_word[7:4]``
+     - tap, to group 18
+     - 3.0 to 6.5 each
+   * - ``request_word[3:2]``
+     - tap, to group 19
+     - 28.5, 28.9
+   * - ``request_word[1:0]``
+     - tap, to group 14
+     - 32.0, 31.2
+   * - ``net19167`` (complement of ``response_pending``)
+     - tap, to group 14
+     - about 30
+   * - old data inputs of ``response_data[0]`` and ``[9]``
+     - cut at the flop, tap to the AO21
+     - 8.3, 23.2
+
+The total is about 300 um of new wire, beside release 2.0's 516,272 um.
+
+Timing of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The slack of release 2.0 comes from its routed database at SS with
+``constraints/func.sdc``. A new path runs from a ``request_word`` or
+``response_pending`` flop through at most four gates and up to 60 um of wire
+to ``response_data[0]`` or ``[9]``. At SS each gate takes about 20 to 35 ps
+and the wire about 10 ps, so such a path arrives about 150 ps after the clock
+edge and has about +600 ps of setup slack. Its shortest form, three gates and
+a few microns, keeps hold at FF above +50 ps.
+
+.. list-table:: Slack of the paths that the change touches, SS, ``func``
+   :header-rows: 1
+
+   * - Paths
+     - Release 2.0 setup slack (ps)
+     - Estimated cost (ps)
+   * - Through ``request_word[7:4]``
+     - +100.3 to +122.8
+     - about 3 (one input, under 7 um)
+   * - Through ``request_word[3:0]``
+     - +104.8 to +121.3
+     - about 10 (one input, about 30 um)
+   * - Through ``net19167``
+     - +334.6
+     - about 5
+   * - Into ``response_data[0]`` and ``[9]``
+     - +120.1, +116.8
+     - about 25 and 35 (the AO21 and the detour to its group)
+   * - New paths
+     - 
+     - about +600 after the change
+
+Every touched path keeps over +70 ps of setup slack by this estimate, 20 ps
+above the goal of +50 ps, so no tap gets a spare buffer to isolate it. The
+change's own stage reports the timing of the new and the tapped paths on the
+routed result before sign-off.

@@ -248,6 +248,12 @@ Registers
      - read
      - 0
      - bits 15:0: lookup valid, per sub-stream; bit 16: lookup busy
+   * - 0x0E
+     - ``REVISION`` (release 2.1)
+     - read
+     - 0x00000201
+     - bits 15:8: major release number; bits 7:0: minor release number; bits
+       31:16 read 0
    * - 0x10 + i
      - ``UNIQUE_MARKER_i`` (release 1.1), i = 0 to 15
      - read, write
@@ -262,7 +268,11 @@ that was cut short they are not defined. ``LANE_NUMBERS_LO`` and
 ``LANE_NUMBERS_HI`` come from one lookup if ``LANE_ID_STATUS`` reads the same
 with busy clear before the first read and after the second. The valid bits of
 ``LANE_ID_STATUS`` are defined only while the busy bit is clear, and read 0 in
-mode 0. Bits 31:24 of a ``UNIQUE_MARKER`` entry read 0. Software
+mode 0. Bits 31:24 of a ``UNIQUE_MARKER`` entry read 0. ``REVISION`` reads
+0x00000201 in release 2.1, in both identification modes, after any reset and
+in any state of alignment, and a write to it has no effect. Releases 1.0, 1.1
+and 2.0 read 0 there, as at any unmapped address, so a value of 0 does not tell
+them apart. Software
 loads the table in mode 0 and then sets ``CONTROL`` bit 2, because a table
 write in mode 1 restarts alignment.
 
@@ -366,6 +376,10 @@ Requests that meet
    * - ``cfg_out_ready`` low
      - the response is held; no further request is accepted after the current
        one is complete
+   * - A ``REVISION`` read header waiting while a read response of another
+       register is held by ``cfg_out_ready`` low (release 2.1)
+     - the held response is sent unchanged; the ``REVISION`` header is taken
+       once the response has gone and answered with 0x00000201
 
 Resets
 ------

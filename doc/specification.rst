@@ -916,3 +916,49 @@ buffers, 234 fewer than budgeted, and 355 of them form the ``scan_en`` tree.
 The spare cells came to 432 with their tie cells, 80 more than budgeted,
 because each group has two tie cells and a second AND-OR gate and the grid
 of 33 um needs 36 groups on the larger core.
+
+Release 2.1: a revision register as a metal-only change
+--------------------------------------------------------
+
+Release 2.1 adds the read-only register ``REVISION`` at 0x0E, which reads
+0x00000201: bits 15:8 hold the major release number and bits 7:0 the minor
+one. Every release until 2.0 reads ``ID`` as 0x41494C56 and 0 at 0x0E, so
+software could tell table mode apart only by writing and reading back
+``CONTROL`` bit 2. A value of 0 at 0x0E still means release 1.0, 1.1 or 2.0.
+Everything else is release 2.0's function, ports and timing (Accentor-ILV
+interface, Registers and Requests that meet).
+
+``response_data`` loads the register value in every cycle in which no read
+response waits, and ``request_word`` takes every word of ``cfg_in_data``,
+also while the port is not ready. The two one bits of the value are therefore
+joined to the register value ahead of the load enable, so that a held response
+stays as it is while a ``REVISION`` header waits at the port. A write to 0x0E
+has no effect and is answered as usual, and the value does not depend on the
+identification mode, a reset or the state of alignment.
+
+The register is made as a metal-only change of the routed release 2.0
+database: spare cells are connected with new wires, existing wires are cut
+where a pin changes its net, and every cell, fill and tap cell keeps its
+master, name, place and orientation. Only bits 0 and 9 get gates, because the
+other bits read 0 already. A later revision takes its own spare cells for the
+bits that it sets. The RTL change is ``eco/revision_rtl.patch``, applied after
+``eco/lane_id_rtl.patch`` to a source copy of release 2.1's own, and the bench
+change ``eco/revision_bench.patch``, applied after ``eco/lane_id_bench.patch``,
+adds the register's cases to the ``config`` run. Releases 1.1 and 2.0 keep
+exactly the two release 1.1 patches. ``signoff/accentor_ilv_2_1.toml`` signs
+the release off with release 2.0's goals: setup slack at SS in ``func`` of at
+least +50 ps, hold slack at FF of at least +5 ps, and release 2.0's die and
+throughput.
+
+Budget of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The change takes nine spare gates and no tie cell beyond those already wired,
+from three groups in the bank gap beside the configuration unit. It adds nine
+nets, taps eleven, and cuts the inputs of the nine gates off their tie nets
+and the data inputs of ``response_data[0]`` and ``response_data[9]`` off
+their old nets. The cells, nets, estimated wire and slack are given in the
+Accentor-ILV floorplan and clocking, Release 2.1. Cells, utilisation (53.0%),
+the die and the placed cell count (63,886 besides taps and fill) stay those of
+release 2.0. The figures of this budget were estimated from the cell places of
+the release 2.0 database before the change was made.
