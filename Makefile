@@ -421,7 +421,8 @@ own-checks:
 # synthesis of that copy, and a layout stage that starts from the final 1.0 database
 LANE_ID_DIR := $(BUILD)/eco
 LANE_ID_SOURCE := $(LANE_ID_DIR)/src
-LANE_ID_PATCHES ?= $(sort $(wildcard eco/*.patch))
+# releases 1.1 and 2.0 take exactly these, whatever else stands in eco/
+LANE_ID_PATCHES := eco/lane_id_bench.patch eco/lane_id_rtl.patch
 LANE_ID_RTL_FILES := $(addprefix $(LANE_ID_SOURCE)/,$(RTL_FILES))
 LANE_ID_APPLIED := $(LANE_ID_SOURCE)/patches.txt
 LANE_ID_REFERENCE_DIR := $(LANE_ID_DIR)/synth_1_0
@@ -433,17 +434,21 @@ LANE_ID_NETLIST := $(LANE_ID_SYNTH_DIR)/$(DESIGN).v
 
 eco-rtl: $(LANE_ID_APPLIED)
 
+# a copy of the sources with a release's patches, in order: folder, patches
 # patch fails on any hunk that needs fuzz, so a patch that no longer fits stops the build
+define SOURCE_COPY
+rm -rf $(1)
+mkdir -p $(1)
+cp -r rtl tb models tests $(1)/
+for patch in $(2); do \
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+	echo $$patch >> $(1)/patches.txt.partial; \
+done
+mv $(1)/patches.txt.partial $(1)/patches.txt
+endef
+
 $(LANE_ID_APPLIED): $(LANE_ID_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tests/reset_tb.sv tests/scan_tb.sv
-	test -n "$(LANE_ID_PATCHES)" || { echo "eco-rtl: no patch in eco/"; exit 1; }
-	rm -rf $(LANE_ID_SOURCE)
-	mkdir -p $(LANE_ID_SOURCE)
-	cp -r rtl tb models tests $(LANE_ID_SOURCE)/
-	for patch in $(LANE_ID_PATCHES); do \
-		patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(LANE_ID_SOURCE) < $$patch || exit 1; \
-		echo $$patch >> $@.partial; \
-	done
-	mv $@.partial $@
+	$(call SOURCE_COPY,$(LANE_ID_SOURCE),$(LANE_ID_PATCHES))
 
 # the 1.0 sources again, for the choices of their synthesis; the netlist must be the release's
 $(LANE_ID_CHOICES): $(SYNTH_NETLIST) tools/eco_synth.tcl
@@ -628,3 +633,69 @@ signoff-2: rel2-layout
 signoff-2-only:
 	signoff run signoff/$(DESIGN)_2.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_2
 	$(MAKE) rel2-checks
+
+# release 2.0 rebuilds byte for byte: its final layout against the checksum of the build that
+# took the record of run record r07_release_2
+RELEASE_2_0_DEF_SHA256 := 12dd2f777fb9c241641bd6b2fff51be316b8fe212d373b2d6977405ae960d479
+REL2_FINAL_DIR := $(REL2_BUILD)/flow/final
+REL2_FINAL_DEF := $(REL2_FINAL_DIR)/$(DESIGN).def
+.PHONY: rebuild-check-2
+
+rebuild-check-2:
+	echo "$(RELEASE_2_0_DEF_SHA256)  $(REL2_FINAL_DEF)" | sha256sum --check
+
+# release 2.1: a REVISION register as a metal-only change of the routed release 2.0 database.
+# Its sources are a copy of their own with the release 1.1 patches and its own two, and its
+# layout takes only spare cells, new wires and cut wires
+REL21_BUILD := $(BUILD)/rel21
+REL21_SOURCE := $(REL21_BUILD)/src
+REL21_PATCHES := $(LANE_ID_PATCHES) eco/revision_bench.patch eco/revision_rtl.patch
+REL21_APPLIED := $(REL21_SOURCE)/patches.txt
+REL21_RTL_FILES := $(addprefix $(REL21_SOURCE)/,$(RTL_FILES))
+REL21_FLOW_DIR := $(REL21_BUILD)/flow
+REL21_RESULTS := $(REL21_FLOW_DIR)/results/asap7/$(DESIGN)/revision
+REL21_LOGS := $(REL21_FLOW_DIR)/logs/asap7/$(DESIGN)/revision
+REL21_REPORTS := $(REL21_FLOW_DIR)/reports/asap7/$(DESIGN)/revision
+REL21_FINAL_DIR := $(REL21_FLOW_DIR)/final
+REL21_FINAL_DEF := $(REL21_FINAL_DIR)/$(DESIGN).def
+REL21_SPARES := eco/revision_spares.txt
+# the change keeps to these layers, so that M5 and up stay as they are
+REL21_LAYERS := M2-M4
+REL21_RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_2.mk) \
+	WORK_HOME=$(abspath $(REL21_FLOW_DIR)) NUM_CORES=$(TOOL_THREADS) $(FLOW_TOOL_VARS) FLOW_VARIANT=revision
+REL21_MAKE = $(MAKE) BUILD=$(REL21_BUILD) FLOW_CONFIG=flow/config_2.mk RTL_FILES="$(REL21_RTL_FILES)" \
+	TARGET_LIMITS="$(REL2_TARGET_LIMITS)" FINAL_DIR=$(REL21_FINAL_DIR) HANDOFF_SPARES=1 \
+	TARGET_REPORTS="--scan-enable $(REL21_BUILD)/scan_enable/report.txt --census $(REL21_BUILD)/census/census.txt" \
+	CENSUS_PLACED_DEF=$(REL2_BUILD)/flow/results/asap7/$(DESIGN)/base/3_place.def
+
+.PHONY: rel21-rtl rel21-synth rel21-layout rel21-checks rel21-targets signoff-2-1 signoff-2-1-only
+
+rel21-rtl: $(REL21_APPLIED)
+
+$(REL21_APPLIED): $(REL21_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tests/reset_tb.sv tests/scan_tb.sv
+	$(call SOURCE_COPY,$(REL21_SOURCE),$(REL21_PATCHES))
+
+rel21-synth: $(REL21_APPLIED)
+	$(REL21_MAKE) synth
+
+# the change on the final 2.0 database, then extraction, reports and the GDS as for any final layout
+rel21-layout: $(REL21_FINAL_DEF)
+
+$(REL21_FINAL_DEF): $(REL21_SPARES) flow/revision_eco.tcl scripts/metal_change.py
+	test -f $(REL2_FINAL_DEF) || { echo "rel21-layout: no release 2.0 layout at $(REL2_FINAL_DEF)"; exit 1; }
+	rm -rf $(REL21_RESULTS) $(REL21_LOGS) $(REL21_REPORTS) $(REL21_FINAL_DIR)
+	mkdir -p $(REL21_RESULTS) $(REL21_FINAL_DIR)
+	for kind in odb sdc spef; do \
+		cp $(REL2_FINAL_DIR)/$(DESIGN).$$kind $(REL21_RESULTS)/6_final.$$kind; \
+	done
+	$(REL21_RUN_FLOW) REVISION_SPARES=$(abspath $(REL21_SPARES)) REVISION_LAYERS=$(REL21_LAYERS) \
+		run RUN_SCRIPT=$(abspath flow/revision_eco.tcl) RUN_LOG_NAME_STEM=7_revision
+	$(REL21_RUN_FLOW) do-6_report do-gds
+	for kind in odb def gds v spef; do \
+		cp $(REL21_RESULTS)/6_final.$$kind $(REL21_FINAL_DIR)/$(DESIGN).$$kind; \
+	done
+	cp $(REL21_RESULTS)/6_1_fill.sdc $(REL21_FINAL_DIR)/$(DESIGN).sdc
+	python3 scripts/metal_change.py $(REL2_FINAL_DEF) $(REL21_FINAL_DEF) --changed $(REL21_RESULTS)/revision_nets.txt \
+		--report $(REL21_FINAL_DIR)/change.txt
+	PICTURE_DEF=$(REL21_FINAL_DEF) PICTURE_FILE=$(REL21_FINAL_DIR)/$(DESIGN).png $(PICTURE) flow/place_picture.tcl
+	convert $(REL21_FINAL_DIR)/$(DESIGN).png -resize 400x -colors 64 $(REL21_FINAL_DIR)/$(DESIGN)_small.png
