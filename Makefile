@@ -681,15 +681,26 @@ rel21-synth: $(REL21_APPLIED)
 # the change on the final 2.0 database, then extraction, reports and the GDS as for any final layout
 rel21-layout: $(REL21_FINAL_DEF)
 
-$(REL21_FINAL_DEF): $(REL21_SPARES) flow/revision_eco.tcl scripts/metal_change.py
+# the connections are made on the database; the changed nets are then routed in a session of their
+# own in which every other net is a special net with fixed wires, and their routes replace theirs in
+# the edited layout, so that no other wire moves
+REL21_SCRIPTS := flow/revision_eco.tcl flow/revision_route.tcl flow/revision_splice.py flow/revision_load.tcl
+
+$(REL21_FINAL_DEF): $(REL21_SPARES) $(REL21_SCRIPTS) scripts/metal_change.py
 	test -f $(REL2_FINAL_DEF) || { echo "rel21-layout: no release 2.0 layout at $(REL2_FINAL_DEF)"; exit 1; }
 	rm -rf $(REL21_RESULTS) $(REL21_LOGS) $(REL21_REPORTS) $(REL21_FINAL_DIR)
 	mkdir -p $(REL21_RESULTS) $(REL21_FINAL_DIR)
 	for kind in odb sdc spef; do \
 		cp $(REL2_FINAL_DIR)/$(DESIGN).$$kind $(REL21_RESULTS)/6_final.$$kind; \
 	done
-	$(REL21_RUN_FLOW) REVISION_SPARES=$(abspath $(REL21_SPARES)) REVISION_LAYERS=$(REL21_LAYERS) \
+	$(REL21_RUN_FLOW) REVISION_SPARES=$(abspath $(REL21_SPARES)) \
 		run RUN_SCRIPT=$(abspath flow/revision_eco.tcl) RUN_LOG_NAME_STEM=7_revision
+	$(REL21_RUN_FLOW) REVISION_LAYERS=$(REL21_LAYERS) \
+		run RUN_SCRIPT=$(abspath flow/revision_route.tcl) RUN_LOG_NAME_STEM=7_revision_route
+	python3 flow/revision_splice.py $(REL21_RESULTS)/6_1_edit.def $(REL21_RESULTS)/revision_route.def \
+		$(REL21_RESULTS)/revision_nets.txt $(REL21_RESULTS)/6_1_fill.def
+	$(REL21_RUN_FLOW) run RUN_SCRIPT=$(abspath flow/revision_load.tcl) RUN_LOG_NAME_STEM=7_revision_load
+	cp $(REL21_RESULTS)/6_final.sdc $(REL21_RESULTS)/6_1_fill.sdc
 	$(REL21_RUN_FLOW) do-6_report do-gds
 	for kind in odb def gds v spef; do \
 		cp $(REL21_RESULTS)/6_final.$$kind $(REL21_FINAL_DIR)/$(DESIGN).$$kind; \

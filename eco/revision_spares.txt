@@ -1,44 +1,38 @@
 # REVISION (0x0000_0201 at 0x0E) from the spare cells of release 2.0
 # each line: connect CELL PIN net NEW_NET, or connect CELL PIN from CELL/PIN (the net on that pin now)
-# QN of each request_word flop is the complement of its bit
+# the decode taps only nets that lie on M1 to M3, so that the change stays off M5 and up: the QN of
+# request_word[3:1], whose flops drive the complement, _072925_ (request_word[0]) and _073411_
+# (request_word[7:4] == 0), both terms of the register read
 
-# request_word[7:4] == 0
-connect spare_18_nand_0 A from u_config.request_word[7]$_DFF_P_/QN
-connect spare_18_nand_0 B from u_config.request_word[6]$_DFF_P_/QN
-connect spare_18_nand_0 Y net revision_address_76
-connect spare_18_nand_1 A from u_config.request_word[5]$_DFF_P_/QN
-connect spare_18_nand_1 B from u_config.request_word[4]$_DFF_P_/QN
-connect spare_18_nand_1 Y net revision_address_54
-connect spare_18_nor A net revision_address_76
-connect spare_18_nor B net revision_address_54
-connect spare_18_nor Y net revision_address_high
-
-# request_word[3:2] == 3
-connect spare_19_nor A from u_config.request_word[3]$_DFF_P_/QN
-connect spare_19_nor B from u_config.request_word[2]$_DFF_P_/QN
-connect spare_19_nor Y net revision_address_32
-
-# request_word[7:2] == 3, the AND of the AO22 with its B inputs left on the tie low
-connect spare_18_ao22 A1 net revision_address_high
-connect spare_18_ao22 A2 net revision_address_32
-connect spare_18_ao22 Y net revision_address_72
-
-# request_word[1:0] == 2 and no read response waiting (load_slew19167 drives the complement of response_pending)
-connect spare_14_nand_0 A from u_config.request_word[0]$_DFF_P_/QN
-connect spare_14_nand_0 B from load_slew19167/Y
-connect spare_14_nand_0 Y net revision_held_or_0
-connect spare_14_nor A from u_config.request_word[1]$_DFF_P_/QN
-connect spare_14_nor B net revision_held_or_0
-connect spare_14_nor Y net revision_address_10
-
-# bits 0 and 9 of the response taken in the cycle that loads it
-connect spare_18_ao21 A1 net revision_address_72
+# request_word[7:0] == 0x0E and its complement
+connect spare_18_inv_0 A from u_config.request_word[3]$_DFF_P_/QN
+connect spare_18_inv_0 Y net revision_address_3
+connect spare_18_inv_1 A from u_config.request_word[2]$_DFF_P_/QN
+connect spare_18_inv_1 Y net revision_address_2
+connect spare_18_nand_0 A net revision_address_3
+connect spare_18_nand_0 B net revision_address_2
+connect spare_18_nand_0 Y net revision_address_32_n
+connect spare_18_xor A net revision_address_32_n
+connect spare_18_xor B from spare_18_tie_high/H
+connect spare_18_xor Y net revision_address_32
+connect spare_18_nor A from u_config.request_word[1]$_DFF_P_/QN
+connect spare_18_nor B from _072925_/Y
+connect spare_18_nor Y net revision_address_10
+connect spare_18_ao21 A1 from _073411_/Y
 connect spare_18_ao21 A2 net revision_address_10
-connect spare_18_ao21 B from u_config.response_data[0]$_DFFE_PP_/D
-connect spare_18_ao21 Y net revision_response_0
-connect u_config.response_data[0]$_DFFE_PP_ D net revision_response_0
-connect spare_14_ao21 A1 net revision_address_72
-connect spare_14_ao21 A2 net revision_address_10
-connect spare_14_ao21 B from u_config.response_data[9]$_DFFE_PP_/D
-connect spare_14_ao21 Y net revision_response_9
-connect u_config.response_data[9]$_DFFE_PP_ D net revision_response_9
+connect spare_18_ao21 Y net revision_address_74_10
+connect spare_18_nand_1 A net revision_address_74_10
+connect spare_18_nand_1 B net revision_address_32
+connect spare_18_nand_1 Y net revision_read_n
+
+# bits 0 and 9 join the register value ahead of the hold multiplexer of response_data, on
+# product terms that carry their complement with slack to spare: input C of _091956_ for bit 0
+# and input B of _084318_ for bit 9; each AND keeps its other inputs on the group's tie low
+connect spare_18_ao22 A1 from _091956_/C
+connect spare_18_ao22 A2 net revision_read_n
+connect spare_18_ao22 Y net revision_value_0
+connect _091956_ C net revision_value_0
+connect spare_17_ao21 A1 from _084318_/B
+connect spare_17_ao21 A2 net revision_read_n
+connect spare_17_ao21 Y net revision_value_9
+connect _084318_ B net revision_value_9

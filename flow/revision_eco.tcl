@@ -52,7 +52,6 @@ foreach line $lines {
 }
 
 # spare inputs leave their tie nets and the changed registers their old data nets
-global_route -start_incremental
 set touched {}
 set cut {}
 foreach edit $edits {
@@ -103,8 +102,7 @@ if {[dict size $cells] != [llength [$block getInsts]]} {
     utl::error FLW 1107 "revision: the number of cells changed"
 }
 
-# a net that lost a pin is routed again whole; a net that only gained one keeps its wires
-# and the router adds the branch
+# a net that lost a pin is routed again whole
 dict for {name net} $cut {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -112,13 +110,18 @@ dict for {name net} $cut {
     }
 }
 utl::report "revision: [dict size $touched] nets change, [dict size $cut] of them lose a pin"
-set_net_routing -layers $::env(REVISION_LAYERS) [get_nets [dict keys $touched]]
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_revision_drc.rpt -verbose 1
-
-set stream [open $::env(RESULTS_DIR)/revision_nets.txt w]
-puts $stream [join [lsort [dict keys $touched]] \n]
-close $stream
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# new nets and nets that lost a pin are routed whole and keep to the change's layers; a tapped net
+# keeps its wires and gains a branch
+set rerouted {}
+dict for {name net} $touched {
+    if {[dict exists $cut $name] || [$net getWire] eq "NULL"} {
+        lappend rerouted $name
+    }
+}
+foreach {file names} [list revision_nets.txt [lsort [dict keys $touched]] revision_rerouted.txt [lsort $rerouted]] {
+    set stream [open $::env(RESULTS_DIR)/$file w]
+    puts $stream [join $names \n]
+    close $stream
+}
+write_def $::env(RESULTS_DIR)/6_1_edit.def
