@@ -385,12 +385,14 @@ buffer-census:
 # Each part runs to its end, and the target fails if any did.
 .PHONY: signoff signoff-release signoff-lane-id own-checks
 
-signoff: eco views eco-rtl
-	mkdir -p $(LANE_ID_DIR) $(REL2_BUILD)
+signoff: eco views eco-rtl rel21-rtl
+	mkdir -p $(LANE_ID_DIR) $(REL2_BUILD) $(REL21_BUILD)
 	status=0; \
 	$(MAKE) rebuild-check || status=1; \
 	$(MAKE) eco-layout > $(LANE_ID_DIR)/layout.log 2>&1 & layout=$$!; \
-	{ $(MAKE) rel2-layout && $(MAKE) signoff-2-only; } > $(REL2_BUILD)/signoff.log 2>&1 & rel2=$$!; \
+	{ $(MAKE) rel2-layout && $(MAKE) rebuild-check-2 && $(MAKE) rel21-synth && $(MAKE) rel21-layout \
+		&& { $(MAKE) signoff-2-only; rel2=$$?; $(MAKE) signoff-2-1-only && exit $$rel2; }; } \
+		> $(REL2_BUILD)/signoff.log 2>&1 & rel2=$$!; \
 	$(MAKE) signoff-release || status=1; \
 	wait $$layout || { tail -n 30 $(LANE_ID_DIR)/layout.log; status=1; }; \
 	$(MAKE) signoff-lane-id || status=1; \
@@ -708,5 +710,72 @@ $(REL21_FINAL_DEF): $(REL21_SPARES) $(REL21_SCRIPTS) scripts/metal_change.py
 	cp $(REL21_RESULTS)/6_1_fill.sdc $(REL21_FINAL_DIR)/$(DESIGN).sdc
 	python3 scripts/metal_change.py $(REL2_FINAL_DEF) $(REL21_FINAL_DEF) --changed $(REL21_RESULTS)/revision_nets.txt \
 		--report $(REL21_FINAL_DIR)/change.txt
+	python3 flow/eco_changes.py --old $(REL2_BUILD)/synth/$(DESIGN).v --new $(REL21_BUILD)/synth/$(DESIGN).v \
+		--layout $(REL2_FINAL_DIR)/$(DESIGN).v --patched $(REL21_FINAL_DIR)/$(DESIGN).v --prefix revision_ \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) > $(REL21_FINAL_DIR)/comparison.txt \
+		|| { tail -n 5 $(REL21_FINAL_DIR)/comparison.txt; exit 1; }
+	tail -n 1 $(REL21_FINAL_DIR)/comparison.txt
 	PICTURE_DEF=$(REL21_FINAL_DEF) PICTURE_FILE=$(REL21_FINAL_DIR)/$(DESIGN).png $(PICTURE) flow/place_picture.tcl
 	convert $(REL21_FINAL_DIR)/$(DESIGN).png -resize 400x -colors 64 $(REL21_FINAL_DIR)/$(DESIGN)_small.png
+	PICTURE_DEF=$(REL21_FINAL_DEF) PICTURE_NETS=$(REL21_RESULTS)/revision_nets.txt \
+		PICTURE_FILE=$(REL21_FINAL_DIR)/$(DESIGN)_change.png $(PICTURE) flow/revision_picture.tcl
+	convert \( $(REL21_FINAL_DIR)/$(DESIGN).png -colorspace Gray -modulate 40 -colorspace sRGB \) \( $(REL21_FINAL_DIR)/$(DESIGN)_change.png \
+		-fuzz 5% -transparent black -fill '#ff3030' -colorize 100 \) -composite -resize 400x -colors 64 \
+		$(REL21_FINAL_DIR)/$(DESIGN)_change_small.png
+	convert $(REL21_FINAL_DIR)/$(DESIGN)_change_area.png -resize 600x -colors 64 $(REL21_FINAL_DIR)/$(DESIGN)_change_area_small.png
+
+# own checks on the release 2.1 database: the reset simulation of its sources, scan shift through the
+# chains of release 2.0, the targets report rerun, and the hand-off with the spare list marked; the
+# final folder stands in for the flow's, which the rules must not rebuild
+REL21_OWN = $(REL21_MAKE) -o $(REL21_FINAL_DEF) SCAN_REPORT=$(REL2_BUILD)/flow/logs/asap7/$(DESIGN)/base/3_3_place_gp.log
+
+rel21-checks: $(REL21_FINAL_DEF)
+	rm -rf $(REL21_BUILD)/views $(REL21_BUILD)/handoff
+	$(REL21_OWN) scan-enable buffer-census
+	$(REL21_OWN) own-checks handoff
+
+# the sign-off of release 2.1 and its own checks, once its layout stands
+signoff-2-1-only:
+	signoff run signoff/$(DESIGN)_2_1.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_2_1
+	$(MAKE) rel21-checks
+
+signoff-2-1: rel21-rtl rel21-synth
+	$(MAKE) rel21-layout
+	$(MAKE) signoff-2-1-only
+
+# the config run of the 2.1 bench on a copy of the 2.1 sources whose revision value joins the response
+# after the hold, which must fail
+REL21_FAULT_DIR := $(REL21_BUILD)/bench_fault
+.PHONY: revision-bench-fault
+
+revision-bench-fault: $(REL21_APPLIED)
+	rm -rf $(REL21_FAULT_DIR)
+	mkdir -p $(REL21_FAULT_DIR)
+	cp -r $(REL21_SOURCE)/rtl $(REL21_SOURCE)/tb $(REL21_FAULT_DIR)/
+	patch -s -p1 --fuzz=0 -d $(REL21_FAULT_DIR) < tests/cases/revision_late_join.patch
+	$(VERILATE_BENCH) --Mdir $(REL21_FAULT_DIR)/obj $(addprefix $(REL21_FAULT_DIR)/,$(BENCH_FILES) $(RTL_FILES)) \
+		models/*.v $(KIT_SEQUENTIAL_MODELS) > $(REL21_FAULT_DIR)/build.log 2>&1 || { tail -n 20 $(REL21_FAULT_DIR)/build.log; exit 1; }
+	if $(REL21_FAULT_DIR)/obj/Vaccentor_ilv_tb +verilator+seed+1 +test=config +period_ns=0.8815 > $(REL21_FAULT_DIR)/config.log 2>&1 \
+		&& grep -q '^BENCH PASS' $(REL21_FAULT_DIR)/config.log; then echo "revision-bench-fault: the faulty RTL passed"; exit 1; fi
+	grep -m 3 -i 'error\|fail' $(REL21_FAULT_DIR)/config.log
+	@echo "revision-bench-fault: the config run failed on tests/cases/revision_late_join.patch, as it must"
+
+# the comparison of a change made by hand: spare gates wired to the new function must be proved, and
+# the same gates with one input of the wrong polarity must fail, though random patterns agree
+REVISION_CASE_DIR := $(BUILD)/revision_case
+.PHONY: revision-changes-case
+
+revision-changes-case:
+	rm -rf $(REVISION_CASE_DIR)
+	python3 tests/cases/eco_patch.py $(REVISION_CASE_DIR)
+	python3 flow/eco_changes.py --old $(REVISION_CASE_DIR)/old.v --new $(REVISION_CASE_DIR)/new.v \
+		--layout $(REVISION_CASE_DIR)/layout.v --patched $(REVISION_CASE_DIR)/good.v --prefix revision_ \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) > $(REVISION_CASE_DIR)/good.log 2>&1 \
+		|| { cat $(REVISION_CASE_DIR)/good.log; echo "revision-changes-case: the right patch was not proved"; exit 1; }
+	tail -n 1 $(REVISION_CASE_DIR)/good.log
+	if python3 flow/eco_changes.py --old $(REVISION_CASE_DIR)/old.v --new $(REVISION_CASE_DIR)/new.v \
+		--layout $(REVISION_CASE_DIR)/layout.v --patched $(REVISION_CASE_DIR)/wrong.v --prefix revision_ \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) > $(REVISION_CASE_DIR)/wrong.log 2>&1; \
+		then cat $(REVISION_CASE_DIR)/wrong.log; echo "revision-changes-case: the wrong patch passed"; exit 1; fi
+	grep 'NOT proved' $(REVISION_CASE_DIR)/wrong.log
+	@echo "revision-changes-case: the comparison proved the right patch and refused the wrong one"

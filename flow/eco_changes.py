@@ -590,6 +590,70 @@ def instance_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
+def changed_ends(old, new, old_structure, new_structure, old_signatures, new_signatures, texts, folder):
+    """Ends of the new netlist that are not proved equal to the old netlist's."""
+    old_ends = endpoints(old)
+    new_ends = endpoints(new)
+    doubtful = [(key, (old, "old", old_ends[key]), (new, "new", net)) for key, net in sorted(new_ends.items())
+                if key in old_ends and old_structure.of(old_ends[key]) != new_structure.of(net)
+                and old_signatures.values.of(old_ends[key]) == new_signatures.values.of(net)]
+    proved = prove_equal(doubtful, texts, f"{folder}/ends.smt2") if doubtful else {}
+    print(f"eco changes: {sum(proved.values())} of {len(doubtful)} ends that patterns cannot tell apart proved equal")
+    return sorted((key, net) for key, net in new_ends.items()
+                  if key not in old_ends or not (old_structure.of(old_ends[key]) == new_structure.of(net)
+                                                 or proved.get(key)))
+
+
+def check_patched(old, new, layout, patched, old_structure, new_structure, old_signatures, new_signatures,
+                  texts, folder):
+    """A change made by hand on the layout: the ends that it reaches must be exactly the changed ends of
+    the new netlist, and each must be proved equal to the new netlist's. The layout nets that gained a
+    pin are the ones that the change reuses."""
+    if set(layout.cells.items()) != set(patched.cells.items()):
+        fail("the patched layout has other cells or masters than the layout")
+    changed = changed_ends(old, new, old_structure, new_structure, old_signatures, new_signatures, texts, folder)
+    if any(instance == "port" for (instance, _), _ in changed):
+        fail("an output port changed, which the patch does not handle")
+
+    # pins that moved to another net, and every end that their logic reaches
+    moved = sorted((instance, pin) for instance, pins in patched.pins.items() for pin, net in pins.items()
+                   if layout.pins[instance].get(pin) != net)
+    reached = set()
+    queue = [(instance, pin) for instance, pin in moved
+             if patched.directions[patched.cells[instance]][pin] == "INPUT"]
+    seen = set()
+    while queue:
+        instance, pin = queue.pop()
+        if (instance, pin) in seen:
+            continue
+        seen.add((instance, pin))
+        if patched.kind(instance) in ("register", "gate", "macro"):
+            reached.add((instance, pin))
+            continue
+        for out_pin, net in patched.pins[instance].items():
+            if patched.directions[patched.cells[instance]][out_pin] == "OUTPUT":
+                queue += [load for load in patched.loads[net] if load[0] != "port"]
+    expected = {key for key, _ in changed}
+    if reached != expected:
+        fail(f"the patch reaches {sorted(reached - expected)[:5]} beyond the changed ends, "
+             f"and misses {sorted(expected - reached)[:5]}")
+
+    pairs = [(key, (new, "new", net), (patched, "patched", patched.pins[key[0]][key[1]])) for key, net in changed]
+    answers = prove_equal(pairs, texts, f"{folder}/patched.smt2")
+    for key, _ in changed:
+        print(f"eco changes: {key[0]}/{key[1]} {'proved equal to the new netlist' if answers[key] else 'NOT proved'}")
+    taps = sorted(net for net in set(layout.loads) & set(patched.loads)
+                  if len(patched.loads[net]) > len(layout.loads[net]) and net in layout.driver)
+    for net in taps:
+        driver = layout.driver[net]
+        added = sorted(set(patched.loads[net]) - set(layout.loads[net]))
+        print(f"eco changes: reused {net} from {driver[0]}/{driver[1]} for {' '.join(f'{i}/{p}' for i, p in added)}")
+    print(f"eco changes: {len(moved)} pins moved, {len(taps)} layout nets reused, "
+          f"{sum(answers.values())} of {len(changed)} changed ends proved")
+    if not all(answers.values()):
+        fail("a changed end of the patched layout is not proved equal to the new netlist")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True)
@@ -599,8 +663,11 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--patterns", type=int, default=16384)
     parser.add_argument("--prefix", required=True)
-    parser.add_argument("--edits", required=True)
+    parser.add_argument("--edits")
+    parser.add_argument("--patched", help="the layout after a change made by hand, to be proved instead of edits")
     args = parser.parse_args()
+    if (args.edits is None) == (args.patched is None):
+        fail("give either --edits or --patched")
 
     directions, blocks = read_lef_pins(args.lef)
     functions, texts = read_liberty_functions(args.liberty)
@@ -619,7 +686,14 @@ def main():
     def signature(netlist, net):
         return (old_signatures if netlist is old else new_signatures).of(net)
 
-    folder = os.path.dirname(os.path.abspath(args.edits))
+    folder = os.path.dirname(os.path.abspath(args.edits or args.patched))
+
+    if args.patched:
+        layout = Netlist(args.layout, directions, blocks)
+        patched = Netlist(args.patched, directions, blocks)
+        check_patched(old, new, layout, patched, old_structure, new_structure, old_signatures, new_signatures,
+                      texts, folder)
+        return
 
     # a net of the routed layout for each signature, preferring one that no buffer drives; new logic
     # joins the layout where it computes what such a net carries

@@ -1,6 +1,6 @@
 #!/bin/bash
 # every landing: function checks, synthesis, placement, equivalence, early sign-off, floorplan check,
-# the ECO comparison's case, and release 2.0's placement with its early sign-off
+# the ECO comparisons' cases, release 2.0's placement with its early sign-off, and release 2.1's bench
 set -u
 cd "$(dirname "$0")/.."
 
@@ -40,11 +40,21 @@ lane_id_function() {
         --only lock,design,bench,coverage,mutants --out build/signoff/lane_id_function
 }
 
+# release 2.1: its bench on the sources with the revision patches
+revision_function() {
+    make rel21-rtl > build/ci/revision_sources.txt 2>&1 || { tail -n 20 build/ci/revision_sources.txt; return 1; }
+    verdict signoff/accentor_ilv_2_1.toml build/ci/revision_function.txt -j 2 \
+        --only lock,design,bench --out build/signoff/revision_function
+}
+
 mkdir -p build/ci
 
 ( step lane_id_function lane_id_function > build/ci/lane_id_step.txt 2>&1
   grep -q '^=== lane_id_function passed' build/ci/lane_id_step.txt ) &
 lane_id_job=$!
+( step revision_function revision_function > build/ci/revision_step.txt 2>&1
+  grep -q '^=== revision_function passed' build/ci/revision_step.txt ) &
+revision_job=$!
 
 step function verdict signoff/accentor_ilv.toml build/ci/function.txt -j 8 --only lock,design,bench,coverage,mutants
 step synthesis make synth
@@ -53,6 +63,7 @@ step equivalence make equivalence
 step early verdict signoff/accentor_ilv.toml build/ci/early.txt -j 8 --early build/flow/place/accentor_ilv.def
 step floorplan make floorplan-check
 step eco_case make eco-changes-case
+step revision_case make revision-changes-case
 step placement_2 make rel2-place
 step early_2 verdict signoff/accentor_ilv_2.toml build/ci/early_2.txt -j 8 --early build/rel2/flow/place/accentor_ilv.def
 
@@ -65,6 +76,16 @@ if [ "$lane_id_status" -eq 0 ]; then
 else
     failed=$((failed + 1))
     failures="$failures lane_id_function"
+fi
+
+wait "$revision_job"
+revision_status=$?
+cat build/ci/revision_step.txt
+if [ "$revision_status" -eq 0 ]; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+    failures="$failures revision_function"
 fi
 
 echo "failed steps:${failures:- none}"

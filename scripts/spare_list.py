@@ -59,6 +59,20 @@ def main():
             net = pins.get((drivers[0], "A"), pins.get((drivers[0], "CLK")))
         return "none"
 
+    # a spare cell is taken once a pin other than its clock leaves its group's tie nets, and a tie cell
+    # once it drives a taken cell
+    tie_net = re.compile(r"spare_\d+_tie_(high|low)_net$")
+    nets_of = {}
+    for (owner, pin), net in pins.items():
+        if pin != "CLK":
+            nets_of.setdefault(owner, []).append(net)
+    used = {name for name, master, _, _, _ in spares
+            if not master.startswith("TIE") and any(not tie_net.match(net) for net in nets_of.get(name, []))}
+    for name, master, _, _, _ in spares:
+        if master.startswith("TIE"):
+            if any(owner in used for net in nets_of.get(name, []) for owner, _ in nets.get(net, [])):
+                used.add(name)
+
     kinds = {}
     for _, master, _, _, _ in spares:
         kinds[master] = kinds.get(master, 0) + 1
@@ -72,8 +86,19 @@ def main():
             clock = clock_of(name) if master.startswith("SDF") else "-"
             if clock == "none":
                 sys.exit(f"spare list: the clock of {name} is not traced to a port")
-            stream.write(f"{name:32} {master:32} {x / units:9.3f} {y / units:9.3f}  {orient:3} {clock}\n")
-    print(f"spare list: {len(spares)} cells of {len(kinds)} kinds")
+            state = (" taken" if name in used else " free") if used else ""
+            stream.write(f"{name:32} {master:32} {x / units:9.3f} {y / units:9.3f}  {orient:3} {clock}{state}\n")
+        if used:
+            stream.write(f"\n{len(used)} cells taken; free cells of each group that gave any\n\n")
+            groups = sorted({re.match(r"spare_(\d+)_", name).group(1) for name in used})
+            for group in groups:
+                free = {}
+                for name, master, _, _, _ in spares:
+                    if name.startswith(f"spare_{group}_") and name not in used:
+                        free[master] = free.get(master, 0) + 1
+                listed = ", ".join(f"{count} {master}" for master, count in sorted(free.items()))
+                stream.write(f"group {group}: {listed}\n")
+    print(f"spare list: {len(spares)} cells of {len(kinds)} kinds, {len(used)} taken")
     return 0
 
 
