@@ -377,6 +377,49 @@ buffer-census:
 		|| { tail -n 5 $(CENSUS_DIR)/census.log; exit 1; }
 	cat $(CENSUS_DIR)/census.txt
 
+# static drop at the slow corner under each condition that sets the flow's own figure: activity
+# (default or the workload's), macro power (with the specification's figure or Liberty alone) and
+# feed (every M9 strap along its length, or bumps on the M9 straps)
+DROP_DIR ?= $(BUILD)/drop
+DROP_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+DROP_SPEF ?= $(basename $(DROP_DB)).spef
+DROP_SDC ?= $(basename $(DROP_DB)).sdc
+DROP_ACTIVITY ?= $(BUILD)/signoff/$(DESIGN)/activity/activity.tcl
+DROP_BUMP_PITCH ?= 40
+DROP_BUMP_SIZE ?= 20
+DROP_FAULT := tests/cases/drop_activity_renamed.sed
+# $(1): folder, $(2): activity file
+define DROP_RUNS
+DROP_DB=$(DROP_DB) DROP_SPEF=$(DROP_SPEF) DROP_SDC=$(DROP_SDC) DROP_ACTIVITY=$(2) \
+	DROP_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" DROP_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" DROP_LAYER_RC=flow/layer_rc.tcl \
+	PLATFORM_DIR=$(PLATFORM_DIR) DROP_SUPPLIES="VDD 0.63 VSS 0.0" \
+	DROP_MACRO_POWER="fakeram7_64x256 2.5e-3 fakeregfile_64x64 1.2e-3" DROP_BUMP_PITCH=$(DROP_BUMP_PITCH) \
+	DROP_BUMP_SIZE=$(DROP_BUMP_SIZE) DROP_DIR=$(abspath $(1)) DROP_TABLE=$(1)/drop.txt \
+	$(ROUTER_RUN) scripts/drop_runs.tcl > $(1)/drop.log 2>&1
+endef
+
+.PHONY: drop-runs drop-runs-fault
+
+drop-runs:
+	for input in $(DROP_DB) $(DROP_SPEF) $(DROP_SDC) $(DROP_ACTIVITY); do \
+		test -f $$input || { echo "drop-runs: no file $$input"; exit 1; }; \
+	done
+	rm -rf $(DROP_DIR)/runs
+	mkdir -p $(DROP_DIR)/runs
+	$(call DROP_RUNS,$(DROP_DIR)/runs,$(DROP_ACTIVITY)) || { tail -n 20 $(DROP_DIR)/runs/drop.log; exit 1; }
+	cat $(DROP_DIR)/runs/drop.txt
+
+# the same runs with the module instances renamed in the activity file, which must fail
+drop-runs-fault:
+	rm -rf $(DROP_DIR)/fault
+	mkdir -p $(DROP_DIR)/fault
+	sed -f $(DROP_FAULT) $(DROP_ACTIVITY) > $(DROP_DIR)/fault/activity.tcl
+	! cmp -s $(DROP_ACTIVITY) $(DROP_DIR)/fault/activity.tcl
+	if $(call DROP_RUNS,$(DROP_DIR)/fault,$(DROP_DIR)/fault/activity.tcl); then \
+		echo "drop-runs-fault: the renamed activity passed"; exit 1; fi
+	grep -m 1 'Error' $(DROP_DIR)/fault/drop.log
+	@echo "drop-runs-fault: the drop runs failed on $(DROP_FAULT), as it must"
+
 # the whole sign-off: layout to GDS with the ECO stage, the views, the checksum of the 1.0 layout, the
 # sign-off command, the own checks, then the scan-enable and buffer reports and the hand-off folder;
 # then release 1.1, whose layout is built from the 1.0 database while the 1.0 sign-off runs, with its
@@ -733,6 +776,7 @@ rel21-checks: $(REL21_FINAL_DEF)
 	rm -rf $(REL21_BUILD)/views $(REL21_BUILD)/handoff
 	$(REL21_OWN) scan-enable buffer-census
 	$(REL21_OWN) own-checks handoff
+	$(REL21_OWN) drop-runs DROP_ACTIVITY=$(BUILD)/signoff/$(DESIGN)_2_1/activity/activity.tcl
 
 # the sign-off of release 2.1 and its own checks, once its layout stands
 signoff-2-1-only:

@@ -1,0 +1,1 @@
+s/activity(u_/activity(x_/
