@@ -777,6 +777,7 @@ rel21-checks: $(REL21_FINAL_DEF)
 	$(REL21_OWN) scan-enable buffer-census
 	$(REL21_OWN) own-checks handoff
 	$(REL21_OWN) drop-runs DROP_ACTIVITY=$(BUILD)/signoff/$(DESIGN)_2_1/activity/activity.tcl
+	$(MAKE) revision-paths
 
 # the sign-off of release 2.1 and its own checks, once its layout stands
 signoff-2-1-only:
@@ -823,3 +824,30 @@ revision-changes-case:
 		then cat $(REVISION_CASE_DIR)/wrong.log; echo "revision-changes-case: the wrong patch passed"; exit 1; fi
 	grep 'NOT proved' $(REVISION_CASE_DIR)/wrong.log
 	@echo "revision-changes-case: the comparison proved the right patch and refused the wrong one"
+
+# worst setup and hold through every net of the change, in release 2.0 and in release 2.1, at SS and FF
+REVISION_PATHS_DIR := $(REL21_BUILD)/paths
+.PHONY: revision-paths
+
+# $(1): release folder name, $(2): final folder, $(3): corner, $(4): its Liberty files
+define REVISION_PATHS
+PLATFORM_DIR=$(PLATFORM_DIR) PATHS_DB=$(2)/$(DESIGN).odb PATHS_SPEF=$(2)/$(DESIGN).spef PATHS_SDC=$(SYNTH_SDC) PATHS_LIBS="$(4) $(MACRO_LIBS)" \
+	PATHS_LAYER_RC=flow/layer_rc.tcl PATHS_NETS=$(REL21_RESULTS)/revision_nets.txt \
+	PATHS_FILE=$(REVISION_PATHS_DIR)/$(1)_$(3).txt $(ROUTER_RUN) scripts/revision_paths.tcl \
+	> $(REVISION_PATHS_DIR)/$(1)_$(3).log 2>&1 || { tail -n 10 $(REVISION_PATHS_DIR)/$(1)_$(3).log; exit 1; }
+endef
+
+revision-paths: $(REL21_FINAL_DEF)
+	rm -rf $(REVISION_PATHS_DIR)
+	mkdir -p $(REVISION_PATHS_DIR)
+	$(call REVISION_PATHS,rel2,$(REL2_FINAL_DIR),slow,$(SLOW_LIBS))
+	$(call REVISION_PATHS,rel2,$(REL2_FINAL_DIR),fast,$(FAST_LIBS))
+	$(call REVISION_PATHS,rel21,$(REL21_FINAL_DIR),slow,$(SLOW_LIBS))
+	$(call REVISION_PATHS,rel21,$(REL21_FINAL_DIR),fast,$(FAST_LIBS))
+	{ printf '%-28s %9s %9s %9s %9s\n' net "2.0 setup" "2.1 setup" "2.0 hold" "2.1 hold"; \
+	  printf '%-28s %9s %9s %9s %9s\n' "" "SS ps" "SS ps" "FF ps" "FF ps"; \
+	  paste -d ' ' $(REVISION_PATHS_DIR)/rel2_slow.txt $(REVISION_PATHS_DIR)/rel21_slow.txt \
+		$(REVISION_PATHS_DIR)/rel2_fast.txt $(REVISION_PATHS_DIR)/rel21_fast.txt \
+		| awk '{printf "%-28s %9s %9s %9s %9s\n", $$1, $$2, $$5, $$9, $$12}'; \
+	} > $(REVISION_PATHS_DIR)/paths.txt
+	cat $(REVISION_PATHS_DIR)/paths.txt

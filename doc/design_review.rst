@@ -16,6 +16,7 @@ every finding. The rows come from these reviews and runs:
 * rows 22 to 27, the review of the plan's release 1.1 section
 * rows 28 to 40, the review of the release 1.1 specification
 * rows 41 to 45, the review of the plan's release 2.0 section
+* rows 46 to 54, the review of the plan's release 2.1 section
 
 A test below is a run of the top-level testbench (``test=NAME``).
 
@@ -488,3 +489,98 @@ findings, which the plan and Accentor-ILV floorplan and clocking answer.
      - the sign-off's constraint and clock checks on the release 2.0
        database, and the spare-cell list of the hand-off
        (``spare_cells.txt``)
+   * - 46
+     - The frozen ``layers`` list of a metal-only change could not both pass
+       and keep the grid. ASAP7's pins lie on M1 and routing starts at M2, so
+       every new net needs V1 and M2, and the grid has shapes on M1 and M2
+       (rails), V1 to V4 and M5 to M9. Listing every grid layer fails at the
+       first connection, and listing fewer leaves the grid unchecked there.
+     - serious
+     - The change keeps to M2 to M4 and V1 to V3, with its via landings on
+       M1. ``layers`` lists M5 to M9 and V4 to V8, the layers it leaves as
+       they were, and the grid on the others rests on the sign-off's grid and
+       drop checks. The run record names the changed layers.
+     - sign-off of ``accentor_ilv_2_1``, frozen check; changed layers from
+       ``scripts/metal_change.py`` in run record ``r08_revision``
+   * - 47
+     - The release 2.1 patches would rebuild releases 1.1 and 2.0. The
+       Makefile applied every ``eco/*.patch`` to the one source copy that the
+       release 1.1 ECO, the release 2.0 synthesis, the design file and CI
+       use, so release 2.0 would be resynthesised with the register, its
+       layout would move, and the 2.1 start database would already hold the
+       new function. No 2.0 checksum caught it.
+     - serious
+     - Releases 1.1 and 2.0 take exactly the two release 1.1 patches.
+       Release 2.1 has its own source copy (``build/rel21/src``), patch list
+       and design file (``eco/design_2_1.json``). Release 2.0's final DEF
+       checksum is compared as release 1.0's is (``make rebuild-check-2``).
+     - clean run: rebuild checks of 1.0 and 2.0, and release 1.1 signing off
+       again
+   * - 48
+     - Sixteen tie-set field gates, as first planned, would put fourteen
+       gates tied low where no proof sees them. ``equiv``, ``rtl``, the
+       gate-level bench and the register test all pass with one of them on
+       the wrong net or open.
+     - serious
+     - Only the field's one bits (0 and 9) get gates. A later change takes
+       spare gates for its own bits.
+     - gate-level testbench of ``accentor_ilv_2_1``, ``config`` run, on the
+       changed netlist
+   * - 49
+     - A ``REVISION`` header could corrupt a held response.
+       ``request_word`` loads in every cycle and ``response_data`` holds a
+       pending read through an enable multiplexer ahead of D. With an
+       ``ERRORS`` read held by ``cfg_out_ready`` low and the header
+       0xA520000E waiting, terms joined at the D pins add bits 0 and 9 to
+       the held word: a false excess-skew error and a false lane 1
+       underflow. The bench's held-response case waited with a ``CONTROL``
+       header.
+     - serious
+     - The terms join the register value ahead of the hold multiplexer, on
+       the product terms that feed ``response_data[0]`` and ``[9]`` while no
+       response waits. The interface's table of requests that meet has the
+       row, and the ``config`` run holds an ``ERRORS`` response with a
+       ``REVISION`` header waiting. The same run fails on RTL that joins the
+       value after the hold (``make revision-bench-fault``).
+     - ``config`` run on the 2.1 RTL and on the changed netlist
+   * - 50
+     - "No point left undecided" cannot pass the ``rtl`` check: in release
+       2.0, 32 of 47,514 compare points rest on random runs, and a metal-only
+       change keeps those cells.
+     - serious
+     - ``equiv`` proves every point against the resynthesised 2.1 RTL.
+       ``rtl`` is taken as the sign-off judges it, with its random-run
+       points those of release 2.0 and none in the new logic.
+     - sign-off's ``equiv`` and ``rtl`` items of ``accentor_ilv_2_1``, with
+       their points lists
+   * - 51
+     - Clocks were taken as unchanged because no clock net is touched, but
+       the ``cclk`` trunk crosses the same bank gap and the change routes
+       new nets there.
+     - minor
+     - The targets report is rerun on the 2.1 database.
+     - targets report of release 2.1
+   * - 52
+     - Release 2.0 meets the +50 ps setup goal through its final repair's
+       resizing, and its worst end lies in the configuration unit beside the
+       change. A metal-only change cannot resize.
+     - minor
+     - The budget counts the slack of each tapped net's paths, and a spare
+       buffer isolates a tap that would cost slack. The change taps only
+       nets with one short branch and joins its terms on inputs with slack
+       to spare.
+     - sign-off's setup at SS on ``accentor_ilv_2_1``, with the new and
+       tapped paths in run record ``r08_revision``
+   * - 53
+     - A register test under its own plusarg would be left out of the
+       nineteen gate-level runs.
+     - minor
+     - The test goes into the ``config`` run.
+     - gate-level testbench of ``accentor_ilv_2_1``
+   * - 54
+     - ``REVISION`` reads 0 in releases 1.0, 1.1 and 2.0 alike, so it does
+       not tell 1.0 from 1.1 or 2.0.
+     - minor
+     - The interface says so. The register serves release 2.1 and later
+       releases.
+     - no run

@@ -1730,8 +1730,12 @@ layers, ports, pins and outline with the final release 2.0 DEF and lists the
 layers that the change leaves alone. The grid's shapes on M1 to M4 and V1 to V3
 are left to the sign-off's grid and drop checks.
 
-Spare cells of release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+The three budget sections below were written before the change was made. The
+first layout of the budget cost up to 140 ps of setup slack, and the change was
+rebuilt as Release 2.1 as built describes.
+
+Spare cells of release 2.1, budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The decode of address 0x0E, its qualification by the waiting read response
 and the terms of bits 0 and 9 take nine spare gates from groups 18, 14 and 19,
@@ -1799,8 +1803,8 @@ other than losing the inputs that the change takes.
 The other 33 groups keep all of their cells, so 351 of the 360 spare gates
 and flops stay free.
 
-Nets of release 2.1
-~~~~~~~~~~~~~~~~~~~
+Nets of release 2.1, budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Wire is estimated as the half perimeter of each net's pins in the release 2.0
 database. A tap adds the new pin to an existing net, which keeps its wires and
@@ -1848,8 +1852,8 @@ gains a branch.
 
 The total is about 300 um of new wire, beside release 2.0's 516,272 um.
 
-Timing of release 2.1
-~~~~~~~~~~~~~~~~~~~~~
+Timing of release 2.1, budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slack of release 2.0 comes from its routed database at SS with
 ``constraints/func.sdc``. A new path runs from a ``request_word`` or
@@ -1885,3 +1889,59 @@ Every touched path keeps over +70 ps of setup slack by this estimate, 20 ps
 above the goal of +50 ps, so no tap gets a spare buffer to isolate it. The
 change's own stage reports the timing of the new and the tapped paths on the
 routed result before sign-off.
+
+Release 2.1 as built
+~~~~~~~~~~~~~~~~~~~~
+
+The budget's estimate of the new paths was wrong by a factor of three. Each
+``request_word`` flop is an ``SDFHx1`` that drives its QN with about 130 ps
+at SS into 6 to 10 fF, and each spare gate is a x1 cell whose 30 um branch
+costs 60 to 100 ps. The first layout of the budget, with three long taps on
+the flop outputs and both terms joined at the D pins, read -23.9 ps at
+``response_data[9]`` and +21.7 ps at ``response_data[0]`` in the flow's own
+report, and the router moved the wires of six other nets to make way, some
+on M5 and M6. The change as built differs from the budget in three ways:
+
+* The terms join the register value ahead of the hold multiplexer, on the
+  product term of each bit's read path that has the most slack: input C of
+  ``_091956_`` (AND4, +252 ps in release 2.0) for bit 0 and input B of
+  ``_084318_`` (AND3, +137 ps) for bit 9. The multiplexer holds a waiting
+  response by itself, so the decode needs no ``response_pending`` term, and
+  a held response cannot change.
+* The decode takes the register read's own address terms (``_073411_`` for
+  ``request_word[7:4]`` == 0 and ``_072925_`` for ``request_word[0]``) and
+  the QN of ``request_word[3:1]``, all within 7 um of group 18 and all on M1
+  to M3, so that no branch reaches a wire above M4.
+* The changed nets are routed in a session of their own from the edited DEF,
+  with every other net turned into a special net whose wires are fixed
+  shapes, and their routes replace theirs in the edited layout. No other
+  net's wiring changes.
+
+.. list-table:: Spare gates of release 2.1 as built
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - ``spare_18_inv_0``, ``spare_18_inv_1``
+     - ``request_word[3]``, ``request_word[2]`` from their flops' QN
+   * - ``spare_18_nand_0``
+     - ``revision_address_32_n``, not both bits 3 and 2
+   * - ``spare_18_xor`` (B on the group's tie high)
+     - ``revision_address_32``, bits 3 and 2 both 1
+   * - ``spare_18_nor``
+     - ``revision_address_10``, bit 1 set and bit 0 clear
+   * - ``spare_18_ao21`` (B on the tie low)
+     - ``revision_address_74_10``, bits 7:4 clear and the term above
+   * - ``spare_18_nand_1``
+     - ``revision_read_n``, the complement of an address of 0x0E
+   * - ``spare_18_ao22`` (B1, B2 on the tie low)
+     - ``revision_value_0``, the product term of bit 0 and ``revision_read_n``
+   * - ``spare_17_ao21`` (B on the tie low)
+     - ``revision_value_9``, the product term of bit 9 and ``revision_read_n``
+
+The change takes nine gates, eight from group 18 and one from group 17 (51.1,
+133.7 um, beside ``_084318_``), and moves one input of group 18's XOR from its
+tie low to its tie high. Group 18 keeps its buffer and flop, and group 17 all
+but its AO21. ``eco/revision_spares.txt`` lists every connection, and the
+hand-off's spare list marks the cells taken.
+

@@ -116,7 +116,7 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 2.1 connects spare cells of release 2.0 with new wires on M1 to M4 only"
 
-# margins no thinner than release 1.0's
+# the margins of release 2.0
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.050
