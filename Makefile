@@ -161,12 +161,51 @@ endef
 $(eval $(call VIEW_LIBERTY,slow,$(SLOW_LIBS)))
 $(eval $(call VIEW_LIBERTY,fast,$(FAST_LIBS)))
 
+# VIEW_FIXES=1 writes the SDC views that read at both corners with one file and hold no clock gate's
+# test enable; empty, they come out as releases 1.0 to 2.0 delivered them
+VIEW_FIXES ?=
+
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DEF) flow/view_constraints.tcl constraints/%.sdc
 	mkdir -p $(VIEWS_DIR)
 	VIEW_SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" VIEW_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
-		VIEW_SDC=constraints/$*.sdc VIEW_FILE=$(abspath $@) \
+		VIEW_SDC=constraints/$*.sdc VIEW_FILE=$(abspath $@) VIEW_FIXES=$(VIEW_FIXES) \
 		$(VIEW_RUN) flow/view_constraints.tcl > $(VIEWS_DIR)/$*_sdc.log 2>&1 \
 		|| { tail -n 20 $(VIEWS_DIR)/$*_sdc.log; exit 1; }
+
+# every SDC view read as a top reads it, at SS and at FF: the netlist and SPEF views, then read_sdc,
+# the unconstrained endpoints against the reasons in the view, and the worst setup and hold slack
+.PHONY: views-read views-read-fault
+
+VIEW_READ_TIMEOUT := 1200
+VIEW_READ_FAULT := tests/cases/views_read_gate_constant.sed
+VIEW_READS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/read_$(mode)_slow.txt $(VIEWS_DIR)/read_$(mode)_fast.txt)
+
+views-read: $(VIEW_READS)
+	cat $^
+
+# $(1): view, $(2): Liberty files, $(3): report
+define VIEW_READ
+READ_LIBS="$(2) $(MACRO_LIBS)" READ_NETLIST=$(VIEWS_DIR)/$(DESIGN).v READ_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
+	READ_SDC=$(1) READ_DESIGN=$(DESIGN) READ_REPORT=$(3) \
+	timeout $(VIEW_READ_TIMEOUT) sta -no_init -exit scripts/read_views.tcl > $(3:.txt=.log) 2>&1
+endef
+
+define VIEW_READ_CORNER
+$(VIEWS_DIR)/read_%_$(1).txt: $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef \
+		scripts/read_views.tcl
+	$$(call VIEW_READ,$$<,$(2),$$@) || { grep -v '^Warning' $$(@:.txt=.log) | tail -n 8; exit 1; }
+endef
+$(eval $(call VIEW_READ_CORNER,slow,$(SLOW_LIBS)))
+$(eval $(call VIEW_READ_CORNER,fast,$(FAST_LIBS)))
+
+# the shift view with scan_en held at its port again, which must fail
+views-read-fault: $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef
+	mkdir -p $(VIEWS_DIR)/fault
+	sed -f $(VIEW_READ_FAULT) $< > $(VIEWS_DIR)/fault/$(DESIGN)_shift.sdc
+	if $(call VIEW_READ,$(VIEWS_DIR)/fault/$(DESIGN)_shift.sdc,$(SLOW_LIBS),$(VIEWS_DIR)/fault/read_shift_slow.txt); then \
+		echo "views-read-fault: the faulty view passed"; exit 1; fi
+	grep 'leaves [1-9][0-9]* endpoints unconstrained without a reason' $(VIEWS_DIR)/fault/read_shift_slow.log
+	@echo "views-read-fault: reading $(VIEW_READ_FAULT) failed, as it must"
 
 # bench
 BENCH_FILES := tb/lane_streams.sv tb/reference_model.sv tb/accentor_ilv_tb.sv
@@ -709,7 +748,7 @@ REL21_LAYERS := M2-M4
 REL21_RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_2.mk) \
 	WORK_HOME=$(abspath $(REL21_FLOW_DIR)) NUM_CORES=$(TOOL_THREADS) $(FLOW_TOOL_VARS) FLOW_VARIANT=revision
 REL21_MAKE = $(MAKE) BUILD=$(REL21_BUILD) FLOW_CONFIG=flow/config_2.mk RTL_FILES="$(REL21_RTL_FILES)" \
-	TARGET_LIMITS="$(REL2_TARGET_LIMITS)" FINAL_DIR=$(REL21_FINAL_DIR) HANDOFF_SPARES=1 \
+	TARGET_LIMITS="$(REL2_TARGET_LIMITS)" FINAL_DIR=$(REL21_FINAL_DIR) HANDOFF_SPARES=1 VIEW_FIXES=1 \
 	TARGET_REPORTS="--scan-enable $(REL21_BUILD)/scan_enable/report.txt --census $(REL21_BUILD)/census/census.txt" \
 	CENSUS_PLACED_DEF=$(REL2_BUILD)/flow/results/asap7/$(DESIGN)/base/3_place.def
 
@@ -776,6 +815,7 @@ rel21-checks: $(REL21_FINAL_DEF)
 	rm -rf $(REL21_BUILD)/views $(REL21_BUILD)/handoff
 	$(REL21_OWN) scan-enable buffer-census
 	$(REL21_OWN) own-checks handoff
+	$(REL21_OWN) -j 4 views-read
 	$(REL21_OWN) drop-runs DROP_ACTIVITY=$(BUILD)/signoff/$(DESIGN)_2_1/activity/activity.tcl
 	$(MAKE) revision-paths
 

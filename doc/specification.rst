@@ -962,3 +962,11 @@ Accentor-ILV floorplan and clocking, Release 2.1. Cells, utilisation (53.0%),
 the die and the placed cell count (63,886 besides taps and fill) stay those of
 release 2.0. The figures of this budget were estimated from the cell places of
 the release 2.0 database before the change was made.
+
+The change as built takes nine spare gates, eight from group 18 and one from
+group 17, against the budget's nine from three groups, and joins the terms
+ahead of the hold multiplexer instead of at the D pins (Accentor-ILV floorplan
+and clocking, Release 2.1 as built). It adds 117 um of wire and removes 24 um,
+all on M2 to M4: 67 um in the nine new nets, 43 um in the seven existing nets
+that gain a branch or are routed again, and 8 um in three tie nets. Cells, utilisation, die and placed cell count
+stay those of release 2.0, as budgeted.
