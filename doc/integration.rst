@@ -471,6 +471,89 @@ each clock pin, the crossing count, the power and the static drop of release
 ``r07_release_2`` and are not repeated here. The flow's own report of the
 final database gives +55.7 ps of setup and +13.5 ps of hold over both corners.
 
+Release 2.1
+-----------
+
+Release 2.1 adds the read-only ``REVISION`` register at 0x0E, which reads
+0x00000201 (Accentor-ILV interface, Registers). Software that reads 0 there
+has release 1.0, 1.1 or 2.0, and still tells release 1.0 apart by writing and
+reading back ``CONTROL`` bit 2. The register is a metal-only change of the
+routed release 2.0 database (Accentor-ILV floorplan and clocking, Release
+2.1). ``make signoff-2-1`` builds it under ``build/rel21/`` from a release 2.0
+build, runs the sign-off of ``signoff/accentor_ilv_2_1.toml`` and writes the
+hand-off into ``build/rel21/handoff/``. For the top it changes the following:
+
+* The ports, pins, outline, macros, cells and supply grid of release 2.0 stay
+  as they are. The LEF view has the pins, shapes and obstructions of release
+  2.0's and lists ``VDD`` and ``VSS`` first.
+* The GDS differs from release 2.0's on M1 to M4 and V1 to V3 only, the masks
+  that a metal-only revision cuts. M5 to M9 and V4 to V8 are as in release
+  2.0.
+* The netlist and SPEF are new. Nine spare gates are connected, and the
+  spare list of the hand-off (``spare_cells.txt``) marks the twelve cells
+  taken, ties included, and gives what each group that gave any keeps.
+* The Liberty views keep the pins and arcs of release 2.0. Their figures move
+  by fractions of a picosecond, because the new wires couple to neighbouring
+  nets.
+* The SDC views are written in a new form (below), which fixes three faults of
+  the views of releases 1.0 to 2.0.
+
+SDC views of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 one SDC view for each mode serves both corners. The late port
+budgets still count from the mean register clock arrival at SS. The early ones
+take the larger figure of SS and FF, so every input's early budget counts from
+the SS arrival. The top must therefore hold ``cclk`` inputs 79.0 ps longer at
+FF than the views of release 2.0 asked, and lane clock inputs 36.2 to 37.4 ps
+longer. Driving cells name no library, so the view reads with the Liberty of
+either corner. In the shift view ``scan_en`` is held at 1 at the scan flops
+and buffers but not at the 52 clock gates, because OpenSTA passes only the
+falling edge through an ASAP7 ICG cell whose test enable is a constant 1. The
+gates' SE pins are the only unconstrained endpoints, and each is listed with
+its reason at the head of the view. The change of ``scan_en`` around capture
+stays bounded by the window in Scan of release 2.0.
+
+``make views-read`` reads both views as a top does, with the netlist and SPEF
+views and one corner's Liberty in OpenSTA, and fails on an unconstrained
+endpoint that the view gives no reason for or on negative slack. On the views
+of release 2.1 it read:
+
+.. list-table:: Reading of the SDC views of release 2.1 (ps)
+   :header-rows: 1
+
+   * - View and corner
+     - Worst setup
+     - Worst hold
+     - Unconstrained endpoints
+   * - ``func`` at SS
+     - +68.92
+     - +41.69
+     - 0
+   * - ``func`` at FF
+     - +130.00
+     - +13.42
+     - 0
+   * - ``shift`` at SS
+     - +127.54
+     - +41.69
+     - 52, each with its reason
+   * - ``shift`` at FF
+     - +379.70
+     - +13.42
+     - 52, each with its reason
+
+The views of releases 1.0, 1.1 and 2.0 are written as they were delivered
+(``VIEW_FIXES`` empty) and keep three faults. A hold check at SS with them
+fails on 20 bits of ``ft_in`` by up to 14.4 ps (release 2.0). In the shift
+view, 3,952 endpoints behind the clock gates are unconstrained. And every
+``set_driving_cell`` names the SS library, so OpenSTA stops reading the view at
+FF at that line (line 6,274 of release 2.0's ``func`` view) and reads neither
+the driving cells nor the case analysis nor the derates after it. The FF hold
+figure that Views read gives for release 2.0 (+11.1 ps) cannot have come from
+the view as delivered, and a top must remove the library names to read those
+views at FF.
+
 Hand-off views
 --------------
 
