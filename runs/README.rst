@@ -196,3 +196,30 @@ One row per run that decided something. Setup is the worst slack at SS with
      - 0
      - 0
      - 34,892
+   * - ``r08_revision`` trial 1, the budget's change
+     - 0211aa5
+     - final report of the change, -23.9 ps at ``response_data[9]``
+     - -23.9
+     - -23.9
+     - +13.5
+     - 0
+     - 0
+     - 34,892
+   * - ``r08_revision`` trial 3, terms ahead of the hold
+     - dcc6dd9 (stage before the routing session)
+     - final report; six other nets moved, M5 and M6 changed
+     - +55.7
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 34,892
+   * - ``r08_revision`` release 2.1, routing session with held nets
+     - dcc6dd9
+     - sign-off, PASS (record taken)
+     - +55.7
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 34,892

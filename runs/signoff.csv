@@ -36,6 +36,25 @@ accentor_ilv_2,setup_slack_ns,0.055711
 accentor_ilv_2,synth_cells,56741
 accentor_ilv_2,timed_endpoints,64119
 accentor_ilv_2,wire_length_um,516272
+accentor_ilv_2_1,bench_cycles,7170
+accentor_ilv_2_1,bench_interleaver_delay_max_ns,141.05
+accentor_ilv_2_1,bench_interleaver_delay_ns,140.05
+accentor_ilv_2_1,bench_line_gbps,453.77
+accentor_ilv_2_1,bench_lookup_busy_cycles,372
+accentor_ilv_2_1,bench_table_line_gbps,453.77
+accentor_ilv_2_1,cell_area_um2,10215.1
+accentor_ilv_2_1,core_area_um2,34891.9
+accentor_ilv_2_1,die_area_um2,35782.4
+accentor_ilv_2_1,excepted_endpoints,1072
+accentor_ilv_2_1,exceptions,40
+accentor_ilv_2_1,hold_slack_ns,0.012925
+accentor_ilv_2_1,max_delays_ns,0.6
+accentor_ilv_2_1,period_ns,0.8815
+accentor_ilv_2_1,power_mw,129.346
+accentor_ilv_2_1,setup_slack_ns,0.055711
+accentor_ilv_2_1,synth_cells,56789
+accentor_ilv_2_1,timed_endpoints,64119
+accentor_ilv_2_1,wire_length_um,516365
 accentor_ilv_lane_id,bench_cycles,7170
 accentor_ilv_lane_id,bench_interleaver_delay_max_ns,141.05
 accentor_ilv_lane_id,bench_interleaver_delay_ns,140.05
