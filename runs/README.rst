@@ -223,3 +223,12 @@ One row per run that decided something. Setup is the worst slack at SS with
      - 0
      - 0
      - 34,892
+   * - ``r08_revision`` clean run of releases 1.0, 1.1, 2.0 and 2.1
+     - ce37239
+     - sign-off of all four from a fresh clone, PASS; ``--release`` of 2.1 PASS
+     - +55.7
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 34,892

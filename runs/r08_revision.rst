@@ -9,7 +9,9 @@ place and orientation (Accentor-ILV floorplan and clocking, Release 2.1). The
 figures below come from the layout of commit dcc6dd9, built in a working
 checkout on the release 2.0 database of the clean run of commit 1385031 (final
 DEF SHA-256 12dd2f77...), and from one whole run of the sign-off command with
-``--record`` on it. CLEAN_RUN_SENTENCE
+``--record`` on it. A fresh clone of commit ce37239 then rebuilt all four
+releases with ``build/`` empty, reproduced that layout byte for byte and
+signed off all four (Verdicts).
 
 .. image:: r08_revision.png
    :width: 250
@@ -348,7 +350,106 @@ pins, shapes and obstructions, with ``VDD`` and ``VSS`` listed first.
 Verdicts
 --------
 
-VERDICTS
+A fresh clone of commit ce37239, beside the locked limits, with ``build/``
+empty and at eight threads, ran ``make signoff``, which ended without error
+after 129 minutes. The release 1.0 layout rebuilt byte for byte (``make
+rebuild-check``: the final DEF's SHA-256 equals run record ``r05_closure``'s);
+the release 1.1 ECO layout's final DEF has the SHA-256 of run record
+``r06_lane_id`` (bddb6695...); the release 2.0 layout passed ``make
+rebuild-check-2`` (12dd2f77..., run record ``r07_release_2``); and the release
+2.1 layout's final DEF has the SHA-256 of the working build above
+(b0e44f87...), with the report of ``scripts/metal_change.py`` and the
+netlist comparison passing as before. The sign-off verdict lines for release
+1.0:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 729 s
+   PASS  gatesim      24 of 24 items passed, 1966 s
+   PASS  drc          3 of 3 items passed, 2244 s
+   PASS  clocks       34 of 34 items passed, 2911 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS accentor_ilv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+For release 1.1:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 543 s
+   PASS  frozen       7 of 7 items passed, 562 s
+   PASS  gatesim      24 of 24 items passed, 2044 s
+   PASS  drc          3 of 3 items passed, 2592 s
+   PASS  clocks       34 of 34 items passed, 3140 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS accentor_ilv_lane_id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+For release 2.0:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       2 of 2 items passed, 366 s
+   PASS  slack        42 of 42 items passed, 566 s
+   PASS  gatesim      24 of 24 items passed, 1975 s
+   PASS  drc          3 of 3 items passed, 2299 s
+   PASS  clocks       34 of 34 items passed, 2985 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS accentor_ilv_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+For release 2.1:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 526 s
+   PASS  frozen       15 of 15 items passed, 533 s
+   PASS  equiv        6 of 6 items passed, 678 s
+   PASS  bench        19 of 19 items passed, 1914 s
+   PASS  coverage     3 of 3 items passed, 1924 s
+   PASS  gatesim      24 of 24 items passed, 2426 s
+   PASS  drc          3 of 3 items passed, 2664 s
+   PASS  mutants      2 of 2 items passed, 2721 s
+   PASS  clocks       34 of 34 items passed, 2741 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS accentor_ilv_2_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks passed on all four databases in the same run: the reset
+simulation (185 core cycles out of reset), the scan shift simulation on all
+sixteen chains, and the targets report ("every target met"), with the
+scan-enable report, the buffer census and the hand-off folders; on release
+2.1 also the spare list ("432 cells of 10 kinds, 12 taken"), the reading of
+each SDC view (figures as in Views above), the drop runs (as in the table
+above) and the timing of the changed nets (as in the table above).
+
+``signoff run signoff/accentor_ilv_2_1.toml --release`` then ran once on the
+same build, once release 2.1's own sign-off had passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       15 of 15 items passed, 515 s
+   PASS  slack        42 of 42 items passed, 520 s
+   PASS  equiv        6 of 6 items passed, 556 s
+   PASS  coverage     3 of 3 items passed, 645 s
+   PASS  bench        19 of 19 items passed, 677 s
+   PASS  gatesim      24 of 24 items passed, 1843 s
+   PASS  drc          3 of 3 items passed, 2204 s
+   PASS  mutants      2 of 2 items passed, 2292 s
+   PASS  clocks       34 of 34 items passed, 2517 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS accentor_ilv_2_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It took 42 minutes. The continuous integration (``.ci/run`` in a fresh clone
+of commit ce37239 with an empty ``HOME``, beside the clean run) gave "ci: 12
+passed, 0 failed" in 22.7 minutes, with the release 2.1 bench in 102 s and
+the comparison's case of a change made by hand in 30 s.
 
 Not run
 -------
