@@ -891,3 +891,31 @@ revision-paths: $(REL21_FINAL_DEF)
 		| awk '{printf "%-28s %9s %9s %9s %9s\n", $$1, $$2, $$5, $$9, $$12}'; \
 	} > $(REVISION_PATHS_DIR)/paths.txt
 	cat $(REVISION_PATHS_DIR)/paths.txt
+
+# release 2.1's power in the workload's steady window, by a measurement configuration of its own, and
+# the budget of release 3.0 from it and from the whole-run sign-off of release 2.1
+POWER_BUDGET_DIR := $(BUILD)/budget
+POWER_BUDGET_FAULT := tests/cases/budget_macro_pins_renamed.sed
+# $(1): sign-off folder, $(2): routed DEF, $(3): census table, $(4): budget file
+POWER_BUDGET = python3 scripts/power_budget.py $(1) --def $(2) --census $(3) --limits signoff/$(DESIGN).limits.toml --out $(4)
+
+.PHONY: power-budget power-budget-fault
+
+power-budget:
+	mkdir -p $(POWER_BUDGET_DIR)
+	signoff run signoff/$(DESIGN)_2_1_window.toml --only power -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_2_1_window
+	$(call POWER_BUDGET,$(BUILD)/signoff/$(DESIGN)_2_1_window,$(REL21_FINAL_DEF),$(REL21_BUILD)/census/census.txt,$(POWER_BUDGET_DIR)/window_2_1.txt)
+	$(call POWER_BUDGET,$(BUILD)/signoff/$(DESIGN)_2_1,$(REL21_FINAL_DEF),$(REL21_BUILD)/census/census.txt,$(POWER_BUDGET_DIR)/whole_2_1.txt)
+	sed -n '/^Levers/,$$p' $(POWER_BUDGET_DIR)/window_2_1.txt
+
+# the budget on a copy of the window's sign-off folder whose activity names the macro enables
+# otherwise, which must fail
+power-budget-fault:
+	rm -rf $(POWER_BUDGET_DIR)/fault
+	mkdir -p $(POWER_BUDGET_DIR)/fault/activity
+	cp -r $(BUILD)/signoff/$(DESIGN)_2_1_window/report.json $(BUILD)/signoff/$(DESIGN)_2_1_window/power $(POWER_BUDGET_DIR)/fault/
+	sed -f $(POWER_BUDGET_FAULT) $(BUILD)/signoff/$(DESIGN)_2_1_window/activity/activity.tcl > $(POWER_BUDGET_DIR)/fault/activity/activity.tcl
+	if $(call POWER_BUDGET,$(POWER_BUDGET_DIR)/fault,$(REL21_FINAL_DEF),$(REL21_BUILD)/census/census.txt,$(POWER_BUDGET_DIR)/fault/budget.txt) \
+		2> $(POWER_BUDGET_DIR)/fault/budget.log; then echo "power-budget-fault: the renamed activity passed"; exit 1; fi
+	cat $(POWER_BUDGET_DIR)/fault/budget.log
+	@echo "power-budget-fault: the budget failed on $(POWER_BUDGET_FAULT), as it must"

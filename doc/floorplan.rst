@@ -1945,3 +1945,64 @@ tie low to its tie high. Group 18 keeps its buffer and flop, and group 17 all
 but its AO21. ``eco/revision_spares.txt`` lists every connection, and the
 hand-off's spare list marks the cells taken.
 
+
+Release 3.0
+-----------
+
+Release 3.0 is a full build of the release 2.1 function with gated memory and
+register clocks (Accentor-ILV specification, Release 3.0). It takes release
+2.0's die (133.758 by 267.516 um, given to the floorplan as its width), pins,
+pin order, macro places and spare grid, so that the top takes it unchanged.
+The [frozen] table of ``signoff/accentor_ilv_3.toml`` compares the ports,
+pins, pin order and outline with the final release 2.0 DEF. The flow variant
+is ``flow/config_3.mk`` and the build folder ``build/rel3/``.
+
+The two sections below were written before the change was made.
+
+Clocks of release 3.0, budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each memory gate stands beside its macro and drives the clock pin through a
+leaf buffer, because the smallest gate gives about 330 ps of transition into a
+25 fF macro clock pin at SS. The kit's limit for a macro clock pin is 60 ps at
+typical, and a BUFx4 beside the pin gives about 40 ps. The macro pins keep
+release 2.0's lead of up to 45 ps at SS over the latest register of their
+clock. That lead holds about two thirds of the 1,616 timed macro inputs, so
+losing it would add hold cells. The clock stage therefore finds the macro pins
+behind a gate, holds the gate's clock input off the tree as it holds a free
+macro pin, and joins it to the tree with a buffer that moves up the tree as far
+as the lead needs (``MACRO_CLOCK_GATES`` in the flow variant; the default keeps
+releases 1.0 and 2.0 as they are). The gate and its leaf buffer add about 50 ps
+at SS, so the gate's clock input is taken one or two levels higher than a
+free macro pin's, and the gate's buffer stands beside the driver of the net it
+taps, so that its wire to the gate does not load the tree's upper levels.
+
+A gate's enable then has about 100 ps less setup than the register behind a
+free pin. In release 2.1 the banks' ``ce_in`` come from registers with at least
+508 ps of setup slack at SS and the read ports' ``ren_in`` from the read
+control with at least 234 ps, so every gate enable keeps more than 100 ps. The
+macro-input hold cells stay at or below release 2.0's 1,945.
+
+The trees keep the project's 70 ps skew and 300 ps insertion. The SDC views
+count every port budget from each clock's mean register arrival, so each
+clock's mean arrival stays within 5 ps of release 2.0's. The new placement
+gives each tree a shape of its own, so the clock stage sizes leaf buffers to
+hold each tree's mean, measured from its root buffer's output, to release
+2.0's (``CLOCK_MEAN_ARRIVALS``). The targets report lists each gated pin's
+lead and transition, and each clock's mean arrival beside release 2.0's.
+
+Power of release 3.0, budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 draws 131.53 mW in the steady window of the workload (estimate,
+``make power-budget``). The four elastic buffers draw about 15.2 mW each, almost
+all in their register files, the two interleavers about 14.3 mW each, the
+clock trees 8.2 mW and each lane front end 3.5 mW. The clock network draws
+25.4 mW: tree buffers 2.8 mW, register clock pin load 3.3 mW, wire 1.3 mW and
+the flops' own clock pins 17.1 mW. The 20 macro clock pins add 59.5 mW of view
+power, so 64.6% of the block's power moves with clock edges.
+
+Inserted cells draw little: the 1,945 macro-input hold cells 0.61 mW, the
+setup and design repair buffers 3.5 mW, and the 1,705 port buffers 1.4 mW. The
+levers and the goal are given in the Accentor-ILV specification, Budget of
+release 3.0.

@@ -970,3 +970,156 @@ and clocking, Release 2.1 as built). It adds 117 um of wire and removes 24 um,
 all on M2 to M4: 67 um in the nine new nets, 43 um in the seven existing nets
 that gain a branch or are routed again, and 8 um in three tie nets. Cells, utilisation, die and placed cell count
 stay those of release 2.0, as budgeted.
+
+Release 3.0: power recovery on the release 2.1 function
+-------------------------------------------------------
+
+Release 3.0 is the release 2.1 function built afresh into release 2.0's
+outline, ports and pins, with the clocks of idle memories and of idle register
+groups stopped. ``REVISION`` reads 0x00000300. No port differs from release
+2.1's in any cycle apart from that value, and throughput, bypass latency,
+interleaver delays and error behaviour stay as they are.
+
+Each memory port that is idle for part of the steady traffic gets a clock gate
+of its own in its wrapper. The gate of a bank opens in the cycles in which its
+``ce_in`` is set, and the gate of a register file's read clock in the cycles in
+which its ``ren_in`` is set. Each gate's enable is the net that drives the
+port's own enable, so no logic stands between the two. The write clocks stay
+free, because a register file is written in every lane clock cycle. The test
+enable of every gate is ``scan_en``. The memory views charge an energy on every
+edge of a clock pin, whatever the enables do, so a stopped clock pin is where
+those views show the saving. A compiled memory would show part of it through
+its own enable.
+
+Register groups of at least 16 bits that hold in steady traffic and already
+have a load enable get a clock gate in place of their hold multiplexer. The
+gate opens on the load enable, and on the reset where the group has one.
+
+.. list-table:: Register groups behind new clock gates
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Bits
+     - Gate opens on
+   * - ``u_config.lane_map_low``, ``lane_map_high``
+     - ``cclk``
+     - 32 each
+     - a write to the register, or the core reset
+   * - ``u_config.spacing`` and ``marker_spacing``
+     - ``cclk``
+     - 38
+     - a write to ``SPACING``, or the core reset
+   * - ``u_config.cfg_out_data``
+     - ``cclk``
+     - 32
+     - a response header or a read value that it takes, or the core reset
+   * - ``u_deskew.lane_numbers``
+     - ``cclk``
+     - 64
+     - a lookup write, a lane's numbers taken in mode 0, or the core reset
+   * - ``u_deskew.unique_bits``
+     - ``cclk``
+     - 24
+     - the lookup's two take steps
+   * - ``u_settingsN.transfer``
+     - ``cclk``
+     - 28 each
+     - the start of a transfer
+   * - ``u_settingsN`` spacing and thresholds
+     - ``lclkN``
+     - 27 each
+     - a captured transfer, or the lane reset
+   * - ``u_front_endN`` divider
+     - ``lclkN``
+     - 28 each
+     - a pending or running division
+   * - ``u_front_endN.lane_numbers``
+     - ``lclkN``
+     - 16 each
+     - the fourth cycle of lock settling, or the lane reset
+
+The RTL change is ``eco/power_rtl.patch``, applied after release 2.1's two
+patches to a source copy of release 3.0's own. The bench change
+``eco/power_bench.patch`` sets ``REVISION``'s expected value and reads the
+register once in identification mode 1 in the ``table_traffic`` run.
+``signoff/accentor_ilv_3.toml`` signs the release off with release 2.0's
+margins, die and throughput, and with the power goal below.
+
+Budget of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is compared over the workload run's steady traffic, from the first
+``cclk`` edge at which every lane is locked and aligned and both line words
+carry data (1538.336 ns into the run, when ``line_valid`` rises) to the end of
+the run at 6320.57 ns. Release 2.1 was measured in that window by its own
+measurement configuration (``signoff/accentor_ilv_2_1_window.toml``), so that
+its sign-off configuration and recorded figures stay as they are. The macros'
+typical-only views make every figure below an estimate.
+
+.. list-table:: Release 2.1 power by the sign-off's classes (mW)
+   :header-rows: 1
+
+   * - Class
+     - Steady window
+     - Whole run
+   * - Clock network
+     - 8.30
+     - 8.31
+   * - Sequential
+     - 26.48
+     - 25.87
+   * - Combinational
+     - 15.64
+     - 14.10
+   * - Macro (views 61.52, fixed figures 19.60)
+     - 81.12
+     - 81.07
+   * - Internal, switching, leakage
+     - 89.88, 20.49, 1.57
+     - 89.05, 19.12, 1.57
+   * - Total
+     - 131.53
+     - 129.35
+
+In the window the banks are accessed in 52.1% of the cycles, the read ports
+in 93.7% and the write ports in every lane clock cycle. Each macro clock pin
+draws 3.05 mW of view power (1.345 pJ an edge at 1.134 GHz). The clock network
+draws 25.4 mW in all, the clock class's 8.3 mW and 17.1 mW in the flops' own
+clock pins, which the sign-off counts as sequential power.
+
+.. list-table:: Levers of release 3.0, predicted in the window
+   :header-rows: 1
+
+   * - Lever
+     - Saving (mW)
+     - Share of 131.53 mW
+   * - Bank clocks gated (idle in 47.9% of the cycles)
+     - 5.86
+     - 4.45%
+   * - Read clocks gated (idle in 6.3% of the cycles)
+     - 1.48
+     - 1.13%
+   * - Register groups of 16 bits or more in the table above
+     - 0.84
+     - 0.64%
+   * - Total
+     - 8.19
+     - 6.22%
+
+The goal is therefore a window power of at most 123.3 mW, 6.2% below release
+2.1's, beyond the 5% that the release asks for. Over the whole run, where the
+banks idle before alignment, the same levers give 9.86 mW (7.6% of 129.35 mW).
+The groups of under 16 bits that share a gate with a larger one are not
+counted.
+
+Two levers of the first estimate are left out. The other 155 ungated groups
+with a load enable would give 0.73 mW, under 10 uW a gate. Each gate adds a
+branch that the tree builder balances only coarsely, on a ``cclk`` tree that
+uses 67.8 ps of its 70 ps skew. One size smaller for every tree buffer that
+can drive its net would give 0.68 mW, but it moves each tree's mean arrival,
+which must stay within 5 ps of release 2.0's so that the port budgets of the
+views stay as they are, so leaf sizes are kept for holding the mean arrivals.
+Hold cells draw 0.63 mW in all and are not a lever. Cells, utilisation and the
+placed cell count stay near release 2.1's: the gates add about one cell a
+memory port and a group, and each gate removes a group's hold multiplexers.
