@@ -43,6 +43,64 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [cell_state $inst]
 }
 
+# gated macro clock pins on the routed parasitics
+# a gated path's arrival moves between placement estimates and the route by more than its lead's
+# room, so with ECO_GATED_SKEW the clock buffer ahead of each macro gate is sized until the pin's
+# arrivals at SS lie within that skew of the clock's registers, early taken under the derates
+if {[info exists ::env(ECO_GATED_SKEW)]} {
+    set early_share [expr {0.95 / 1.05}]
+    set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set register_late 0.0
+    set register_early 1e9
+    foreach pin [all_registers -clock_pins] {
+        if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        set register_late [expr {max($register_late, $late)}]
+        set register_early [expr {min($register_early, $early_share * $late)}]
+    }
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set leaf [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+            continue
+        }
+        set macro_pin ""
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {$macro_pin eq ""} {
+            continue
+        }
+        set buffer ""
+        foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        for {set step 0} {$step < 4} {incr step} {
+            set late [get_property $macro_pin arrival_max_rise]
+            set size [lsearch -exact $sizes [[$buffer getMaster] getName]]
+            if {$late > $register_early + $::env(ECO_GATED_SKEW) && $size >= 0 && $size < [llength $sizes] - 1} {
+                replace_cell [get_cells [$buffer getName]] [lindex $sizes [expr {$size + 1}]]
+            } elseif {$early_share * $late < $register_late - $::env(ECO_GATED_SKEW) && $size > 0} {
+                replace_cell [get_cells [$buffer getName]] [lindex $sizes [expr {$size - 1}]]
+            } else {
+                break
+            }
+        }
+        utl::report [format "eco: %s through %s, late %.1f ps, early %.1f ps at slow, registers %.1f to %.1f ps" \
+            [get_full_name $macro_pin] [[$buffer getMaster] getName] [get_property $macro_pin arrival_max_rise] \
+            [expr {$early_share * [get_property $macro_pin arrival_max_rise]}] $register_early $register_late]
+    }
+}
+
 # repair inside one incremental routing session
 global_route -start_incremental
 proc hold_misses {} {
@@ -62,6 +120,14 @@ set_case_analysis 0 [get_ports scan_en]
 set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 repair_timing -setup_margin $setup_margin -hold_margin 0 {*}$hold_options
+
+# with ECO_RECOVER_POWER, cells on paths with setup slack beyond the margin are made smaller or
+# slower, as far as that share of them allows; hold is repaired after it as before
+if {[info exists ::env(ECO_RECOVER_POWER)]} {
+    repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $setup_margin
+    utl::report [format "eco: after power recovery, setup %.1f ps at slow, hold %.1f ps at fast" \
+        [worst_slack slow max] [worst_slack fast min]]
+}
 set delay_cells 0
 for {set round 0} {$round < 5} {incr round} {
     set misses [hold_misses]

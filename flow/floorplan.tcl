@@ -49,6 +49,12 @@ set linear [expr {2 * $margin * (1 + $aspect)}]
 set constant [expr {4 * $margin * $margin - $core_target}]
 set die_estimate [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
 
+# a release built into an earlier one's footprint takes that die's width
+if {[info exists ::env(FLOORPLAN_DIE_WIDTH)]} {
+    utl::report [format "floorplan: die width %s um given, %.3f um at the target" $::env(FLOORPLAN_DIE_WIDTH) $die_estimate]
+    set die_estimate $::env(FLOORPLAN_DIE_WIDTH)
+}
+
 set core_width [expr {round(($die_estimate - 2 * $margin) / $site_width) * $site_width}]
 set die_width [expr {round(($core_width + 2 * $margin) * 1000) / 1000.0}]
 set die_height [expr {round($aspect * $die_width * 1000) / 1000.0}]

@@ -146,6 +146,18 @@ foreach flops $chains {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $net
     }
+
+    # with SCAN_IN_BUFFERS the input gets a buffer of its own too, since the ports were buffered
+    # before the chains had them, and a first flop near its pin gets none from repair
+    if {[info exists ::env(SCAN_IN_BUFFERS)] && $::env(SCAN_IN_BUFFERS)} {
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+        lassign [[lindex $flops 0] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_in_port_$chain"]
+        [$buffer findITerm Y] connect $net
+    }
     foreach flop $flops {
         connect_input $flop SI $net
         connect_input $flop SE $scan_enable
