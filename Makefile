@@ -325,9 +325,10 @@ scan-sim-fault: $(GATE_MODEL_DIR)/models.f
 	grep -v warning $(SCAN_SIM_DIR)/fault/shift.log | grep -v '^chain' | head -n 12
 	@echo "scan-sim-fault: the scan shift simulation failed on $(SCAN_FAULT), as it must"
 
-# $(1): corner, $(2): its Liberty files
+# $(1): corner, $(2): its Liberty files, $(3): 1 for the gated macro clock pins alone
 define TARGET_FIGURES
 TARGETS_DB=$(TARGETS_DB) TARGETS_LIBS="$(2) $(MACRO_LIBS)" TARGETS_SDC=$(SYNTH_SDC) TARGETS_CORNER=$(1) \
+	TARGETS_GATED_ONLY=$(3) \
 	TARGETS_SPEF=$(TARGETS_SPEF_$(1)) TARGETS_FIGURES=$(TARGETS_DIR)/$(1).figures \
 	TARGETS_EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TARGETS_LAYER_RC=flow/layer_rc.tcl \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER_RUN) scripts/targets_report.tcl > $(TARGETS_DIR)/$(1).log 2>&1 \
@@ -341,9 +342,10 @@ targets:
 	mkdir -p $(TARGETS_DIR)
 	$(call TARGET_FIGURES,slow,$(SLOW_LIBS))
 	$(call TARGET_FIGURES,fast,$(FAST_LIBS))
+	$(if $(TARGETS_TYPICAL),$(call TARGET_FIGURES,typical,$(TYPICAL_LIBS),1))
 	python3 scripts/targets_format.py --slow $(TARGETS_DIR)/slow.figures --fast $(TARGETS_DIR)/fast.figures \
 		--report $(TARGETS_DIR)/targets.txt --table $(TARGETS_DIR)/gray_pointers.rst $(addprefix --limit ,$(TARGET_LIMITS)) \
-		$(TARGET_REPORTS)
+		$(TARGET_REPORTS) $(TARGETS_OPTIONS)
 
 # arrival of the scan enable at every scan flop and clock gate, released from its constant
 # in each mode, at the slow corner
@@ -412,6 +414,7 @@ buffer-census:
 	mkdir -p $(CENSUS_DIR)
 	CENSUS_DB=$(CENSUS_DB) CENSUS_PLACED_DEF=$(CENSUS_PLACED_DEF) CENSUS_SDC=$(SYNTH_SDC) CENSUS_SPEF=$(CENSUS_SPEF) \
 		CENSUS_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" CENSUS_TABLE=$(CENSUS_DIR)/census.txt \
+		CENSUS_REFERENCE=$(CENSUS_REFERENCE) CENSUS_BOUNDS="$(CENSUS_BOUNDS)" \
 		$(ROUTER_RUN) scripts/buffer_census.tcl > $(CENSUS_DIR)/census.log 2>&1 \
 		|| { tail -n 5 $(CENSUS_DIR)/census.log; exit 1; }
 	cat $(CENSUS_DIR)/census.txt
@@ -462,13 +465,14 @@ drop-runs-fault:
 # the whole sign-off: layout to GDS with the ECO stage, the views, the checksum of the 1.0 layout, the
 # sign-off command, the own checks, then the scan-enable and buffer reports and the hand-off folder;
 # then release 1.1, whose layout is built from the 1.0 database while the 1.0 sign-off runs, with its
-# own sign-off, checks and hand-off; and beside all of it release 2.0, built from its own netlist, with
-# its sign-off, checks and hand-off. The patched sources are written once, ahead of both.
-# Each part runs to its end, and the target fails if any did.
+# own sign-off, checks and hand-off; beside all of it release 2.0, built from its own netlist, and
+# release 2.1 on its database, each with its sign-off, checks and hand-off; and release 3.0's full
+# build once release 1.1's layout is done, so that no more than two layouts run at once. The patched
+# sources are written once, ahead of all. Each part runs to its end, and the target fails if any did.
 .PHONY: signoff signoff-release signoff-lane-id own-checks
 
-signoff: eco views eco-rtl rel21-rtl
-	mkdir -p $(LANE_ID_DIR) $(REL2_BUILD) $(REL21_BUILD)
+signoff: eco views eco-rtl rel21-rtl rel3-rtl
+	mkdir -p $(LANE_ID_DIR) $(REL2_BUILD) $(REL21_BUILD) $(REL3_BUILD)
 	status=0; \
 	$(MAKE) rebuild-check || status=1; \
 	$(MAKE) eco-layout > $(LANE_ID_DIR)/layout.log 2>&1 & layout=$$!; \
@@ -477,9 +481,12 @@ signoff: eco views eco-rtl rel21-rtl
 		> $(REL2_BUILD)/signoff.log 2>&1 & rel2=$$!; \
 	$(MAKE) signoff-release || status=1; \
 	wait $$layout || { tail -n 30 $(LANE_ID_DIR)/layout.log; status=1; }; \
+	{ $(MAKE) rel3-layout && $(MAKE) signoff-3-only; } > $(REL3_BUILD)/signoff.log 2>&1 & rel3=$$!; \
 	$(MAKE) signoff-lane-id || status=1; \
 	wait $$rel2 || status=1; \
 	cat $(REL2_BUILD)/signoff.log; \
+	wait $$rel3 || status=1; \
+	cat $(REL3_BUILD)/signoff.log; \
 	exit $$status
 
 signoff-release:
@@ -892,6 +899,139 @@ revision-paths: $(REL21_FINAL_DEF)
 	} > $(REVISION_PATHS_DIR)/paths.txt
 	cat $(REVISION_PATHS_DIR)/paths.txt
 
+# release 3.0: the release 2.1 function with its macro clocks gated, as a full build into release 2.0's
+# outline, from a source copy of its own with 2.1's patches and then its own
+REL3_BUILD := $(BUILD)/rel3
+REL3_SOURCE := $(REL3_BUILD)/src
+REL3_PATCHES := $(REL21_PATCHES) eco/power_bench.patch eco/power_rtl.patch
+REL3_APPLIED := $(REL3_SOURCE)/patches.txt
+REL3_RTL_FILES := $(addprefix $(REL3_SOURCE)/,$(RTL_FILES))
+REL3_FINAL_DIR := $(REL3_BUILD)/flow/final
+REL3_FINAL_DEF := $(REL3_FINAL_DIR)/$(DESIGN).def
+REL3_PLACE_SCRIPTS := $(REL2_PLACE_SCRIPTS) flow/config_3.mk
+REL3_MAKE = $(MAKE) BUILD=$(REL3_BUILD) FLOW_CONFIG=flow/config_3.mk RTL_FILES="$(REL3_RTL_FILES)" \
+	VARIANT_PLACE_SCRIPTS="$(REL3_PLACE_SCRIPTS)" TARGET_LIMITS="$(REL2_TARGET_LIMITS)" \
+	TARGET_REPORTS="--scan-enable $(REL3_BUILD)/scan_enable/report.txt --census $(REL3_BUILD)/census/census.txt" \
+	HANDOFF_SPARES=1 VIEW_FIXES=1 FLOORPLAN_CHECKS="$(REL2_FLOORPLAN_CHECKS)" ECO_HOLD_MARGIN=$(REL2_HOLD_MARGIN)
+
+.PHONY: rel3-rtl rel3-synth rel3-place rel3-clock rel3-route rel3-eco rel3-layout
+
+rel3-rtl: $(REL3_APPLIED)
+
+$(REL3_APPLIED): $(REL3_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tests/reset_tb.sv tests/scan_tb.sv
+	$(call SOURCE_COPY,$(REL3_SOURCE),$(REL3_PATCHES))
+
+rel3-synth: $(REL3_APPLIED)
+	$(REL3_MAKE) synth
+
+rel3-place: $(REL3_APPLIED) $(FLOW_RESULTS)/3_place.odb
+	$(REL3_MAKE) place floorplan-check
+
+rel3-clock rel3-route: rel3-%: $(REL3_APPLIED) $(FLOW_RESULTS)/3_place.odb
+	$(REL3_MAKE) $*
+
+rel3-eco: $(REL3_APPLIED) $(FLOW_RESULTS)/3_place.odb
+	$(REL3_MAKE) eco
+
+rel3-layout: rel3-eco
+	$(REL3_MAKE) views
+
+# the sign-off of release 3.0 and its own checks, once its layout stands
+.PHONY: signoff-3 signoff-3-only
+
+signoff-3-only:
+	signoff run signoff/$(DESIGN)_3.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_3
+	$(MAKE) rel3-checks
+
+signoff-3: rel3-layout
+	$(MAKE) signoff-3-only
+
+# the table_traffic run of the 3.0 bench on a copy of the 3.0 sources whose REVISION keeps the 2.1 value
+# in identification mode 1, which must fail on that read
+REL3_FAULT_DIR := $(REL3_BUILD)/bench_fault
+.PHONY: power-bench-fault
+
+power-bench-fault: $(REL3_APPLIED)
+	rm -rf $(REL3_FAULT_DIR)
+	mkdir -p $(REL3_FAULT_DIR)
+	cp -r $(REL3_SOURCE)/rtl $(REL3_SOURCE)/tb $(REL3_SOURCE)/models $(REL3_FAULT_DIR)/
+	patch -s -p1 --fuzz=0 -d $(REL3_FAULT_DIR) < tests/cases/power_revision_mode1.patch
+	$(VERILATE_BENCH) --Mdir $(REL3_FAULT_DIR)/obj $(addprefix $(REL3_FAULT_DIR)/,$(BENCH_FILES) $(RTL_FILES)) \
+		$(REL3_FAULT_DIR)/models/*.v $(KIT_SEQUENTIAL_MODELS) > $(REL3_FAULT_DIR)/build.log 2>&1 || { tail -n 20 $(REL3_FAULT_DIR)/build.log; exit 1; }
+	if $(REL3_FAULT_DIR)/obj/Vaccentor_ilv_tb +verilator+seed+1 +test=table_traffic +period_ns=0.8815 > $(REL3_FAULT_DIR)/table_traffic.log 2>&1 \
+		&& grep -q '^BENCH PASS' $(REL3_FAULT_DIR)/table_traffic.log; then echo "power-bench-fault: the faulty RTL passed"; exit 1; fi
+	grep -m 3 'register 0e reads 00000201, expected 00000300' $(REL3_FAULT_DIR)/table_traffic.log
+	@echo "power-bench-fault: the table_traffic run failed on tests/cases/power_revision_mode1.patch, as it must"
+
+# gated macro clock pins at TT, and mean arrivals and census against a reference release
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+TARGETS_TYPICAL ?=
+TARGETS_SPEF_typical ?= $(TARGETS_SPEF_slow)
+TARGETS_REFERENCE ?=
+TARGETS_OPTIONS = $(if $(TARGETS_TYPICAL),--typical $(TARGETS_DIR)/typical.figures) \
+	$(if $(TARGETS_REFERENCE),--reference-slow $(TARGETS_REFERENCE)/slow.figures \
+		--reference-fast $(TARGETS_REFERENCE)/fast.figures --pending signoff/pending)
+CENSUS_REFERENCE ?=
+# census classes that may not exceed the reference's count
+CENSUS_BOUNDS ?=
+
+# own checks of release 3.0, against release 2.0
+REL3_SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)_3
+REL3_OWN = $(REL3_MAKE) -o $(REL3_FINAL_DEF) TARGETS_TYPICAL=1 TARGETS_REFERENCE=$(REL2_BUILD)/targets \
+	CENSUS_REFERENCE=$(REL2_BUILD)/census/census.txt CENSUS_BOUNDS=hold_macro
+
+.PHONY: rel3-targets rel3-checks targets-reference-fault census-reference-fault
+
+rel3-targets:
+	$(REL3_OWN) scan-enable buffer-census
+	$(REL3_OWN) targets TARGETS_DB=$(REL3_FINAL_DIR)/$(DESIGN).odb \
+		TARGETS_SPEF_slow=$(REL3_FINAL_DIR)/$(DESIGN).spef TARGETS_SPEF_fast=$(REL3_FINAL_DIR)/$(DESIGN).spef
+
+# the final folder is taken as it stands, so that no check starts the layout again, and the views
+# are written afresh each time
+rel3-checks:
+	test -f $(REL3_FINAL_DEF) || { echo "rel3-checks: no release 3.0 layout at $(REL3_FINAL_DEF)"; exit 1; }
+	rm -rf $(REL3_BUILD)/views $(REL3_BUILD)/handoff
+	$(REL3_OWN) scan-enable buffer-census
+	$(REL3_OWN) own-checks handoff
+	$(REL3_OWN) -j 4 views-read
+	$(REL3_OWN) drop-runs DROP_ACTIVITY=$(REL3_SIGNOFF_DIR)/activity/activity.tcl
+
+# the report's own figures as the reference, with one clock's mean arrival moved by 6 ps, which must fail
+TARGETS_REFERENCE_FAULT := tests/cases/targets_mean_moved.awk
+
+targets-reference-fault:
+	test -f $(TARGETS_DIR)/slow.figures || { echo "targets-reference-fault: no figures in $(TARGETS_DIR)"; exit 1; }
+	rm -rf $(TARGETS_DIR)/fault
+	mkdir -p $(TARGETS_DIR)/fault
+	awk -f $(TARGETS_REFERENCE_FAULT) $(TARGETS_DIR)/slow.figures > $(TARGETS_DIR)/fault/slow.figures
+	cp $(TARGETS_DIR)/fast.figures $(TARGETS_DIR)/fault/fast.figures
+	! cmp -s $(TARGETS_DIR)/slow.figures $(TARGETS_DIR)/fault/slow.figures
+	if python3 scripts/targets_format.py --slow $(TARGETS_DIR)/slow.figures --fast $(TARGETS_DIR)/fast.figures \
+		--report $(TARGETS_DIR)/fault/targets.txt --table $(TARGETS_DIR)/fault/gray_pointers.rst \
+		$(addprefix --limit ,$(TARGET_LIMITS)) $(TARGET_REPORTS) $(if $(TARGETS_TYPICAL),--typical $(TARGETS_DIR)/typical.figures) \
+		--reference-slow $(TARGETS_DIR)/fault/slow.figures --reference-fast $(TARGETS_DIR)/fault/fast.figures \
+		> $(TARGETS_DIR)/fault/format.log 2>&1; then echo "targets-reference-fault: the moved reference passed"; exit 1; fi
+	grep -E 'moved [-+][0-9.]+ ps' $(TARGETS_DIR)/fault/targets.txt
+	tail -n 1 $(TARGETS_DIR)/fault/targets.txt
+	@echo "targets-reference-fault: the targets report failed on $(TARGETS_REFERENCE_FAULT), as it must"
+
+# the census against its own table with one macro-input hold cell fewer, which must fail
+CENSUS_REFERENCE_FAULT := tests/cases/census_fewer_macro_hold.awk
+
+census-reference-fault:
+	test -f $(CENSUS_DIR)/census.txt || { echo "census-reference-fault: no census in $(CENSUS_DIR)"; exit 1; }
+	rm -rf $(CENSUS_DIR)/fault
+	mkdir -p $(CENSUS_DIR)/fault
+	awk -f $(CENSUS_REFERENCE_FAULT) $(CENSUS_DIR)/census.txt > $(CENSUS_DIR)/fault/reference.txt
+	! cmp -s $(CENSUS_DIR)/census.txt $(CENSUS_DIR)/fault/reference.txt
+	if $(MAKE) buffer-census CENSUS_DIR=$(CENSUS_DIR)/fault CENSUS_REFERENCE=$(CENSUS_DIR)/fault/reference.txt \
+		CENSUS_BOUNDS=hold_macro > $(CENSUS_DIR)/fault/make.log 2>&1; then \
+		echo "census-reference-fault: the smaller reference passed"; exit 1; fi
+	grep -h 'FLW-0967' $(CENSUS_DIR)/fault/census.log
+	grep -h 'hold, macro inputs' $(CENSUS_DIR)/fault/census.txt
+	@echo "census-reference-fault: the census failed on $(CENSUS_REFERENCE_FAULT), as it must"
+
 # release 2.1's power in the workload's steady window, by a measurement configuration of its own, and
 # the budget of release 3.0 from it and from the whole-run sign-off of release 2.1
 POWER_BUDGET_DIR := $(BUILD)/budget
@@ -919,3 +1059,16 @@ power-budget-fault:
 		2> $(POWER_BUDGET_DIR)/fault/budget.log; then echo "power-budget-fault: the renamed activity passed"; exit 1; fi
 	cat $(POWER_BUDGET_DIR)/fault/budget.log
 	@echo "power-budget-fault: the budget failed on $(POWER_BUDGET_FAULT), as it must"
+
+# one gated macro clock over the release 3.0 layout: the tap's buffer, the gate and the leaf buffer
+REL3_PICTURE_MACRO := u_interleaver1.u_bank_near.u_macro
+.PHONY: rel3-picture
+
+rel3-picture:
+	PICTURE_DB=$(REL3_FINAL_DIR)/$(DESIGN).odb PICTURE_MACRO=$(REL3_PICTURE_MACRO) PICTURE_PIN=clk \
+		PICTURE_NETS=$(REL3_FINAL_DIR)/gated_nets.txt $(ROUTER_RUN) flow/gate_picture_nets.tcl
+	PICTURE_DEF=$(REL3_FINAL_DEF) PICTURE_FILE=$(REL3_FINAL_DIR)/$(DESIGN).png $(PICTURE) flow/place_picture.tcl
+	convert $(REL3_FINAL_DIR)/$(DESIGN).png -resize 400x -colors 64 $(REL3_FINAL_DIR)/$(DESIGN)_small.png
+	PICTURE_DEF=$(REL3_FINAL_DEF) PICTURE_NETS=$(REL3_FINAL_DIR)/gated_nets.txt \
+		PICTURE_FILE=$(REL3_FINAL_DIR)/$(DESIGN)_gated.png $(PICTURE) flow/revision_picture.tcl
+	convert $(REL3_FINAL_DIR)/$(DESIGN)_gated_area.png -resize 600x -colors 64 $(REL3_FINAL_DIR)/$(DESIGN)_gated_area_small.png

@@ -174,21 +174,55 @@ foreach inst [$block getInsts] {
     dict set areas $class [expr {[dict get $areas $class] + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
 
+# cells of each class in the census of a reference release
+set reference {}
+set reference_file [expr {[info exists ::env(CENSUS_REFERENCE)] ? $::env(CENSUS_REFERENCE) : ""}]
+if {$reference_file ne ""} {
+    set stream [open $reference_file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^([^0-9]*[^0-9 ])\s+([0-9]+)\s+[0-9.]+} $line -> title cells]} {
+            dict set reference $title $cells
+        }
+    }
+    close $stream
+    if {![dict exists $reference "inserted by the flow"]} {
+        utl::error FLW 965 "census: $reference_file holds no census table"
+    }
+}
+
 # table
+proc census_row {title cells area} {
+    set row [format "%-40s %7d %10.1f" $title $cells $area]
+    if {[dict size $::reference]} {
+        if {[dict exists $::reference $title]} {
+            set before [dict get $::reference $title]
+            append row [format " %9d %+7d" $before [expr {$cells - $before}]]
+        } else {
+            append row [format " %9s %7s" - -]
+        }
+    }
+    return $row
+}
+
 set stream [open $::env(CENSUS_TABLE) w]
 puts $stream "database $::env(CENSUS_DB)"
-puts $stream [format "%-40s %7s %10s" class cells "area um2"]
+if {[dict size $reference]} {
+    puts $stream "reference $reference_file"
+    puts $stream [format "%-40s %7s %10s %9s %7s" class cells "area um2" reference change]
+} else {
+    puts $stream [format "%-40s %7s %10s" class cells "area um2"]
+}
 set total 0
 set total_area 0.0
 dict for {class title} $classes {
-    puts $stream [format "%-40s %7d %10.1f" $title [dict get $counts $class] [dict get $areas $class]]
+    puts $stream [census_row $title [dict get $counts $class] [dict get $areas $class]]
     incr total [dict get $counts $class]
     set total_area [expr {$total_area + [dict get $areas $class]}]
 }
-puts $stream [format "%-40s %7d %10.1f" "inserted by the flow" $total $total_area]
+puts $stream [census_row "inserted by the flow" $total $total_area]
 foreach {class title} {clock "clock tree (not counted)" scan_out "scan output buffers (not counted)" \
         spare "spare buffers and inverters (not counted)" synthesis "synthesis (not counted)"} {
-    puts $stream [format "%-40s %7d %10.1f" $title [dict get $counts $class] [dict get $areas $class]]
+    puts $stream [census_row $title [dict get $counts $class] [dict get $areas $class]]
 }
 close $stream
 set stream [open [file rootname $::env(CENSUS_TABLE)]_hold.txt w]
@@ -197,5 +231,23 @@ close $stream
 
 if {[llength $unclassified]} {
     utl::error FLW 964 "census: [llength $unclassified] inserted buffers in no class, first [lrange $unclassified 0 9]"
+}
+
+# classes that may not grow beyond the reference's count
+set bounds [expr {[info exists ::env(CENSUS_BOUNDS)] ? $::env(CENSUS_BOUNDS) : ""}]
+set over {}
+foreach class $bounds {
+    if {![dict exists $classes $class]} {
+        utl::error FLW 966 "census: no class named $class"
+    }
+    set title [dict get $classes $class]
+    if {![dict exists $reference $title]} {
+        lappend over "$title has no reference count"
+    } elseif {[dict get $counts $class] > [dict get $reference $title]} {
+        lappend over "$title [dict get $counts $class] over the reference's [dict get $reference $title]"
+    }
+}
+if {[llength $over]} {
+    utl::error FLW 967 "census: [join $over {, }]"
 }
 utl::report "census: $total inserted buffers, [format %.1f $total_area] um2, written to $::env(CENSUS_TABLE)"

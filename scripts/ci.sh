@@ -1,6 +1,6 @@
 #!/bin/bash
 # every landing: function checks, synthesis, placement, equivalence, early sign-off, floorplan check,
-# the ECO comparisons' cases, release 2.0's placement with its early sign-off, and release 2.1's bench
+# the ECO comparisons' cases, release 3.0's placement with its early sign-off, and release 2.1's bench
 set -u
 cd "$(dirname "$0")/.."
 
@@ -64,8 +64,8 @@ step early verdict signoff/accentor_ilv.toml build/ci/early.txt -j 8 --early bui
 step floorplan make floorplan-check
 step eco_case make eco-changes-case
 step revision_case make revision-changes-case
-step placement_2 make rel2-place
-step early_2 verdict signoff/accentor_ilv_2.toml build/ci/early_2.txt -j 8 --early build/rel2/flow/place/accentor_ilv.def
+step placement_3 make rel3-place
+step early_3 verdict signoff/accentor_ilv_3.toml build/ci/early_3.txt -j 8 --early build/rel3/flow/place/accentor_ilv.def
 
 # the release 1.1 function checks ran in the background
 wait "$lane_id_job"

@@ -15,13 +15,15 @@ LIMITS = {
     "scan_enable_ps": None,
     "buffers": None,
     "spare_distance_um": None,
+    "clock_pin_slew_ps": 60.0,
+    "mean_arrival_change_ps": 5.0,
 }
 LANES = 4
 BITS = 7
 
 
 def read_figures(path):
-    figures = {"clocks": {}, "gray": [], "notes": {}}
+    figures = {"clocks": {}, "gray": [], "notes": {}, "means": {}, "gated": {}}
     with open(path) as stream:
         for line in stream:
             words = line.split()
@@ -46,6 +48,11 @@ def read_figures(path):
                     "earliest": float(words[5]),
                     "latest_pin": words[6],
                 }
+            elif kind == "mean_arrival":
+                figures["means"][words[1]] = float(words[2])
+            elif kind == "gated":
+                figures["gated"][words[1]] = {"gate": words[2], "clock": words[3], "lead": words[4],
+                                              "mean_lead": words[5], "slew": float(words[6])}
             elif kind == "spares":
                 figures["spares"] = (int(words[1]), int(words[2]))
             elif kind == "spare_unit":
@@ -80,6 +87,11 @@ def gray_buses(figures):
     return buses
 
 
+def columns(header, rows):
+    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    return ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() for row in [header] + rows]
+
+
 def parse_limits(overrides):
     limits = dict(LIMITS)
     for override in overrides:
@@ -101,10 +113,26 @@ def main():
     parser.add_argument("--limit", action="append", default=[])
     parser.add_argument("--scan-enable", help="report of make scan-enable")
     parser.add_argument("--census", help="table of make buffer-census")
+    parser.add_argument("--typical", help="figures of the gated macro clock pins at TT")
+    parser.add_argument("--reference-slow", help="SS figures of the release whose mean arrivals must hold")
+    parser.add_argument("--reference-fast", help="FF figures of that release")
+    parser.add_argument("--pending", help="list of open items; a mean arrival listed as mean_arrival_CLOCK stays open")
     arguments = parser.parse_args()
     limits = parse_limits(arguments.limit)
     corners = {"SS": read_figures(arguments.slow), "FF": read_figures(arguments.fast)}
+    typical = read_figures(arguments.typical) if arguments.typical else None
+    if bool(arguments.reference_slow) != bool(arguments.reference_fast):
+        sys.exit("targets: a reference needs both its SS and its FF figures")
+    references = None
+    if arguments.reference_slow:
+        references = {"SS": read_figures(arguments.reference_slow), "FF": read_figures(arguments.reference_fast)}
     slow = corners["SS"]
+
+    pending = set()
+    if arguments.pending:
+        with open(arguments.pending) as stream:
+            pending = {line.split()[0] for line in stream if line.strip() and not line.startswith("#")}
+    opened = []
 
     rows = []
     misses = 0
@@ -225,7 +253,94 @@ def main():
     gray_widths = [max(len(str(row[index])) for row in gray_rows + [gray_header]) for index in range(len(gray_header))]
     for row in [gray_header] + gray_rows:
         lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, gray_widths)).rstrip())
-    lines += ["", f"{misses} targets missed" if misses else "every target met"]
+    lines.append("")
+    gated_pins = sorted({pin for corner in corners.values() for pin in corner["gated"]})
+    if not gated_pins:
+        lines.append("No macro clock pin is driven through a clock gate.")
+    else:
+        slew_limit = limits["clock_pin_slew_ps"]
+        lines += [f"Macro clock pins driven through a clock gate (transition limit {slew_limit:g} ps at TT)", "",
+                  "Lead is the clock's latest register arrival (late) less the pin's early arrival, as the clock",
+                  "stage and the skew target count it. Lead on mean counts from the mean register arrival that",
+                  "the SDC views take, with the clock ports undriven.", ""]
+        gated_rows = []
+        for pin in gated_pins:
+            entries = [corner["gated"].get(pin) for corner in corners.values()]
+            typical_entry = typical["gated"].get(pin) if typical else None
+            problems = []
+            if None in entries:
+                problems.append("not found at every corner")
+            if typical is None:
+                problems.append("no TT pass")
+            elif typical_entry is None:
+                problems.append("not found at TT")
+            elif typical_entry["slew"] > slew_limit:
+                problems.append(f"transition over {slew_limit:g} ps at TT")
+            misses += 1 if problems else 0
+            values = []
+            for key in ("lead", "mean_lead"):
+                values += [entry[key] if entry else "-" for entry in entries]
+            values += [f"{entry['slew']:.1f}" if entry else "-" for entry in entries]
+            values.append(f"{typical_entry['slew']:.1f}" if typical_entry else "-")
+            gate = next(entry["gate"] for entry in entries if entry)
+            gated_rows.append((pin, gate, *values, "MISSED" if problems else "met", "; ".join(problems)))
+        lines += columns(("pin", "gate", "SS lead", "FF lead", "SS lead on mean", "FF lead on mean",
+                          "SS slew", "FF slew", "TT slew", "result", ""), gated_rows)
+
+    lines.append("")
+    if not slow["means"]:
+        lines.append("No mean clock arrival at the port registers: the clocks have no tree yet.")
+        if references:
+            misses += 1
+            lines.append("Mean arrivals against the reference: MISSED, with no tree to measure")
+    else:
+        change_limit = limits["mean_arrival_change_ps"]
+        lines.append("Mean clock arrival at the port registers, as the SDC views take it for the port budgets (ps)")
+        if references:
+            lines.append(f"against {references['SS']['notes'].get('database', 'the reference')}, "
+                         f"within {change_limit:g} ps at SS and FF")
+        lines.append("")
+        mean_rows = []
+        clocks = set(slow["means"]) | (set(references["SS"]["means"]) if references else set())
+        for clock in sorted(clocks):
+            values = []
+            problems = []
+            for name, corner in corners.items():
+                value = corner["means"].get(clock)
+                values.append(f"{value:.1f}" if value is not None else "-")
+                if references:
+                    reference = references[name]["means"].get(clock)
+                    if value is None or reference is None:
+                        problems.append(f"no {name} figure" if value is None else f"no {name} reference")
+                        values += [f"{reference:.1f}" if reference is not None else "-", "-"]
+                        continue
+                    change = value - reference
+                    values += [f"{reference:.1f}", f"{change:+.1f}"]
+                    if abs(change) > change_limit:
+                        problems.append(f"{name} moved {change:+.1f} ps")
+            if references:
+                key = f"mean_arrival_{clock}"
+                if key in pending:
+                    if not problems:
+                        sys.exit(f"targets: {key} stands in {arguments.pending} but is met")
+                    opened.append(key)
+                    values += ["MISSED, open", "; ".join(problems)]
+                else:
+                    misses += 1 if problems else 0
+                    values += ["MISSED" if problems else "met", "; ".join(problems)]
+            mean_rows.append((clock, *values))
+        if references:
+            lines += columns(("clock", "SS", "SS reference", "SS change", "FF", "FF reference", "FF change",
+                              "result", ""), mean_rows)
+        else:
+            lines += columns(("clock", "SS", "FF"), mean_rows)
+
+    if misses:
+        lines += ["", f"{misses} targets missed"]
+    elif opened:
+        lines += ["", f"every target met but {', '.join(opened)}, which {arguments.pending} lists as open"]
+    else:
+        lines += ["", "every target met"]
     with open(arguments.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 

@@ -4,9 +4,40 @@ read_db $::env(TARGETS_DB)
 foreach lib $::env(TARGETS_LIBS) {
     read_liberty $lib
 }
+
+# the SDC views count their budgets from a mean arrival with the clock ports undriven, so the
+# driving cell of the clock ports is held back until that mean is taken
+rename set_driving_cell sdc_set_driving_cell
+set clock_port_drives {}
+proc set_driving_cell {args} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set ports {}
+    set held {}
+    foreach port [lindex $args end] {
+        if {[get_full_name $port] in $clock_ports} {
+            lappend held $port
+        } else {
+            lappend ports $port
+        }
+    }
+    if {[llength $held]} {
+        lappend ::clock_port_drives [list [lrange $args 0 end-1] $held]
+    }
+    if {[llength $ports]} {
+        sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+    }
+}
 read_sdc $::env(TARGETS_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set block [ord::get_db_block]
 set corner $::env(TARGETS_CORNER)
+set gated_only [expr {[info exists ::env(TARGETS_GATED_ONLY)] && $::env(TARGETS_GATED_ONLY) eq "1"}]
 set figures [open $::env(TARGETS_FIGURES) w]
 puts $figures "corner $corner"
 puts $figures "database $::env(TARGETS_DB)"
@@ -51,6 +82,91 @@ if {$spef ne "" && [file readable $spef]} {
 }
 puts $figures "stage [expr {$routed ? "routed" : "placed"}]"
 
+# first cell behind a pin that is neither a buffer nor an inverter
+proc source_register {pin} {
+    while 1 {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            return ""
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_property $driver instance]
+        set reference [get_property $cell ref_name]
+        if {[regexp {^(BUF|HB|INV)} $reference]} {
+            set pin [get_pins -of_objects $cell -filter "direction==input"]
+            continue
+        }
+        return $cell
+    }
+}
+
+# macro clock pins, and those driven through a clock gate
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach pin [get_pins -quiet -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction==input"] {
+            if {[get_property $pin is_clock]} {
+                lappend macro_pins $pin
+            }
+        }
+    }
+}
+set gated_pins {}
+foreach pin $macro_pins {
+    set gate [source_register $pin]
+    if {$gate ne "" && [string match ICG* [get_property $gate ref_name]]} {
+        lappend gated_pins [list $pin $gate [get_name [lindex [get_property $pin clocks] 0]]]
+    }
+}
+
+# mean register arrival of each clock, as the SDC views take it for the port budgets
+set mean_leads {}
+if {$tree} {
+    set ::clock_tree_built 1
+    set means {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        dict set means $name [mean_clock_arrival $name]
+        if {!$gated_only} {
+            puts $figures [format "mean_arrival %s %.1f" $name [dict get $means $name]]
+        }
+    }
+    foreach item $gated_pins {
+        lassign $item pin gate clock
+        dict set mean_leads [get_full_name $pin] [expr {[dict get $means $clock] - [get_property $pin arrival_min_rise]}]
+    }
+}
+foreach drive $clock_port_drives {
+    set_driving_cell {*}[lindex $drive 0] [lindex $drive 1]
+}
+
+# lead and transition of the gated macro clock pins
+set register_latest {}
+foreach clock [all_clocks] {
+    set latest 0.0
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+        if {[lsearch -exact $macro_pins $pin] < 0} {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    dict set register_latest [get_name $clock] $latest
+}
+foreach item $gated_pins {
+    lassign $item pin gate clock
+    set name [get_full_name $pin]
+    set lead [expr {$tree ? [format %.1f [expr {[dict get $register_latest $clock] - [get_property $pin arrival_min_rise]}]] : "-"}]
+    set mean_lead [expr {[dict exists $mean_leads $name] ? [format %.1f [dict get $mean_leads $name]] : "-"}]
+    puts $figures [format "gated %s %s %s %s %s %.1f" $name [get_full_name $gate] $clock $lead $mean_lead \
+        [get_property $pin slew_max]]
+}
+if {$gated_only} {
+    close $figures
+    exit
+}
+
 # outline and area
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -89,17 +205,6 @@ puts $figures [format "area_um2 %.1f %.1f %.1f %.1f" $core_area $cell_area $tap_
 puts $figures "cells $cells $slvt_cells $lvt_cells"
 
 # clock sinks: register clock pins and every macro clock pin
-set macro_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach pin [get_pins -quiet -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction==input"] {
-            if {[get_property $pin is_clock]} {
-                lappend macro_pins $pin
-            }
-        }
-    }
-}
-
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set sinks [all_registers -clock $name -clock_pins]
@@ -135,26 +240,6 @@ foreach clock [all_clocks] {
 }
 
 # gray pointer buses: first synchroniser stage back to its source register through buffers and inverters
-proc source_register {pin} {
-    while 1 {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            return ""
-        }
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {[llength $driver] != 1} {
-            return ""
-        }
-        set cell [get_property $driver instance]
-        set reference [get_property $cell ref_name]
-        if {[regexp {^(BUF|HB|INV)} $reference]} {
-            set pin [get_pins -of_objects $cell -filter "direction==input"]
-            continue
-        }
-        return $cell
-    }
-}
-
 foreach stage [get_cells -quiet {u_buffer*.gen_*_sync*.u_sync.stage[0]*}] {
     set stage_name [get_full_name $stage]
     if {![regexp {^u_buffer([0-9]+)\.gen_(write|read)_sync\[([0-9]+)\]} $stage_name -> lane bus bit]} {
