@@ -55,6 +55,25 @@ accentor_ilv_2_1,setup_slack_ns,0.055711
 accentor_ilv_2_1,synth_cells,56789
 accentor_ilv_2_1,timed_endpoints,64119
 accentor_ilv_2_1,wire_length_um,516365
+accentor_ilv_3,bench_cycles,7170
+accentor_ilv_3,bench_interleaver_delay_max_ns,141.05
+accentor_ilv_3,bench_interleaver_delay_ns,140.05
+accentor_ilv_3,bench_line_gbps,453.77
+accentor_ilv_3,bench_lookup_busy_cycles,372
+accentor_ilv_3,bench_table_line_gbps,453.77
+accentor_ilv_3,cell_area_um2,10018.6
+accentor_ilv_3,core_area_um2,34891.9
+accentor_ilv_3,die_area_um2,35782.4
+accentor_ilv_3,excepted_endpoints,1072
+accentor_ilv_3,exceptions,40
+accentor_ilv_3,hold_slack_ns,0.009208
+accentor_ilv_3,max_delays_ns,0.6
+accentor_ilv_3,period_ns,0.8815
+accentor_ilv_3,power_mw,122.648
+accentor_ilv_3,setup_slack_ns,0.066717
+accentor_ilv_3,synth_cells,56464
+accentor_ilv_3,timed_endpoints,64163
+accentor_ilv_3,wire_length_um,525516
 accentor_ilv_lane_id,bench_cycles,7170
 accentor_ilv_lane_id,bench_interleaver_delay_max_ns,141.05
 accentor_ilv_lane_id,bench_interleaver_delay_ns,140.05
