@@ -30,5 +30,7 @@ export CLOCK_MEAN_DRIVER = BUFx24_ASAP7_75t_SL
 # final repair: cells on paths with setup slack beyond the margin are made smaller or slower
 export ECO_RECOVER_POWER = 100
 # and each gated macro pin's clock buffer is sized on the routed parasitics to keep the clock's
-# skew, macro lead included, within 68 ps
-export ECO_GATED_SKEW = 68
+# skew, macro lead included, within the target; early arrivals there are taken as 0.95/1.05 of
+# the late ones, which reads the earliest register up to 12 ps later than its own early arrival,
+# so the bound stands 14 ps inside the 70 ps target
+export ECO_GATED_SKEW = 56

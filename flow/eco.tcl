@@ -50,15 +50,19 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(ECO_GATED_SKEW)]} {
     set early_share [expr {0.95 / 1.05}]
     set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    set register_late 0.0
-    set register_early 1e9
-    foreach pin [all_registers -clock_pins] {
-        if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
-            continue
+    foreach clock [all_clocks] {
+        set latest 0.0
+        set earliest 1e9
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+                continue
+            }
+            set late [get_property $pin arrival_max_rise]
+            set latest [expr {max($latest, $late)}]
+            set earliest [expr {min($earliest, $early_share * $late)}]
         }
-        set late [get_property $pin arrival_max_rise]
-        set register_late [expr {max($register_late, $late)}]
-        set register_early [expr {min($register_early, $early_share * $late)}]
+        dict set register_late [get_name $clock] $latest
+        dict set register_early [get_name $clock] $earliest
     }
     foreach gate [$block getInsts] {
         if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -78,6 +82,7 @@ if {[info exists ::env(ECO_GATED_SKEW)]} {
         if {$macro_pin eq ""} {
             continue
         }
+        set clock [get_name [lindex [get_property $macro_pin clocks] 0]]
         set buffer ""
         foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -87,9 +92,9 @@ if {[info exists ::env(ECO_GATED_SKEW)]} {
         for {set step 0} {$step < 4} {incr step} {
             set late [get_property $macro_pin arrival_max_rise]
             set size [lsearch -exact $sizes [[$buffer getMaster] getName]]
-            if {$late > $register_early + $::env(ECO_GATED_SKEW) && $size >= 0 && $size < [llength $sizes] - 1} {
+            if {$late > [dict get $register_early $clock] + $::env(ECO_GATED_SKEW) && $size >= 0 && $size < [llength $sizes] - 1} {
                 replace_cell [get_cells [$buffer getName]] [lindex $sizes [expr {$size + 1}]]
-            } elseif {$early_share * $late < $register_late - $::env(ECO_GATED_SKEW) && $size > 0} {
+            } elseif {$early_share * $late < [dict get $register_late $clock] - $::env(ECO_GATED_SKEW) && $size > 0} {
                 replace_cell [get_cells [$buffer getName]] [lindex $sizes [expr {$size - 1}]]
             } else {
                 break
@@ -97,7 +102,8 @@ if {[info exists ::env(ECO_GATED_SKEW)]} {
         }
         utl::report [format "eco: %s through %s, late %.1f ps, early %.1f ps at slow, registers %.1f to %.1f ps" \
             [get_full_name $macro_pin] [[$buffer getMaster] getName] [get_property $macro_pin arrival_max_rise] \
-            [expr {$early_share * [get_property $macro_pin arrival_max_rise]}] $register_early $register_late]
+            [expr {$early_share * [get_property $macro_pin arrival_max_rise]}] [dict get $register_early $clock] \
+            [dict get $register_late $clock]]
     }
 }
 
