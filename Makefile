@@ -481,7 +481,7 @@ signoff: eco views eco-rtl rel21-rtl rel3-rtl
 		> $(REL2_BUILD)/signoff.log 2>&1 & rel2=$$!; \
 	$(MAKE) signoff-release || status=1; \
 	wait $$layout || { tail -n 30 $(LANE_ID_DIR)/layout.log; status=1; }; \
-	{ $(MAKE) rel3-layout && $(MAKE) signoff-3-only; } > $(REL3_BUILD)/signoff.log 2>&1 & rel3=$$!; \
+	{ $(MAKE) rel3-layout && $(MAKE) rebuild-check-3 && $(MAKE) signoff-3-only; } > $(REL3_BUILD)/signoff.log 2>&1 & rel3=$$!; \
 	$(MAKE) signoff-lane-id || status=1; \
 	wait $$rel2 || status=1; \
 	cat $(REL2_BUILD)/signoff.log; \
@@ -942,6 +942,18 @@ rel3-layout: rel3-eco
 signoff-3-only:
 	signoff run signoff/$(DESIGN)_3.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_3
 	$(MAKE) rel3-checks
+	$(MAKE) rel3-power
+
+# release 3.0's power over the whole workload run, by a configuration of its own, and its breakdown
+# in the steady window and over the whole run, as the budget gave release 2.1's
+.PHONY: rel3-power
+
+rel3-power:
+	mkdir -p $(POWER_BUDGET_DIR)
+	signoff run signoff/$(DESIGN)_3_whole_run.toml --only power -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_3_whole_run
+	$(call POWER_BUDGET,$(BUILD)/signoff/$(DESIGN)_3,$(REL3_FINAL_DEF),$(REL3_BUILD)/census/census.txt,$(POWER_BUDGET_DIR)/window_3.txt)
+	$(call POWER_BUDGET,$(BUILD)/signoff/$(DESIGN)_3_whole_run,$(REL3_FINAL_DEF),$(REL3_BUILD)/census/census.txt,$(POWER_BUDGET_DIR)/whole_3.txt)
+	grep -A 12 '^Power by the command' $(POWER_BUDGET_DIR)/window_3.txt $(POWER_BUDGET_DIR)/whole_3.txt
 
 signoff-3: rel3-layout
 	$(MAKE) signoff-3-only
@@ -977,19 +989,30 @@ CENSUS_BOUNDS ?=
 
 # own checks of release 3.0, against release 2.0
 REL3_SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)_3
-REL3_OWN = $(REL3_MAKE) -o $(REL3_FINAL_DEF) TARGETS_TYPICAL=1 TARGETS_REFERENCE=$(REL2_BUILD)/targets \
-	CENSUS_REFERENCE=$(REL2_BUILD)/census/census.txt CENSUS_BOUNDS=hold_macro
+# release 2.0's figures and census are taken afresh from its final layout into a folder of release
+# 3.0's, so that its checks need not wait for release 2.0's own
+REL3_REFERENCE_DIR := $(REL3_BUILD)/reference_2_0
+REL3_OWN = $(REL3_MAKE) -o $(REL3_FINAL_DEF) TARGETS_TYPICAL=1 TARGETS_REFERENCE=$(REL3_REFERENCE_DIR)/targets \
+	CENSUS_REFERENCE=$(REL3_REFERENCE_DIR)/census/census.txt CENSUS_BOUNDS=hold_macro
 
-.PHONY: rel3-targets rel3-checks targets-reference-fault census-reference-fault
+.PHONY: rel3-reference rel3-targets rel3-checks targets-reference-fault census-reference-fault
 
-rel3-targets:
+rel3-reference:
+	test -f $(REL2_FINAL_DEF) || { echo "rel3-reference: no release 2.0 layout at $(REL2_FINAL_DEF)"; exit 1; }
+	$(REL2_MAKE) -o $(REL2_FINAL_DEF) buffer-census CENSUS_DIR=$(REL3_REFERENCE_DIR)/census \
+		CENSUS_DB=$(REL2_FINAL_DIR)/$(DESIGN).odb CENSUS_SPEF=$(REL2_FINAL_DIR)/$(DESIGN).spef
+	$(REL2_MAKE) -o $(REL2_FINAL_DEF) targets TARGETS_DIR=$(REL3_REFERENCE_DIR)/targets TARGET_REPORTS= \
+		TARGETS_DB=$(REL2_FINAL_DIR)/$(DESIGN).odb TARGETS_SPEF_slow=$(REL2_FINAL_DIR)/$(DESIGN).spef \
+		TARGETS_SPEF_fast=$(REL2_FINAL_DIR)/$(DESIGN).spef
+
+rel3-targets: rel3-reference
 	$(REL3_OWN) scan-enable buffer-census
 	$(REL3_OWN) targets TARGETS_DB=$(REL3_FINAL_DIR)/$(DESIGN).odb \
 		TARGETS_SPEF_slow=$(REL3_FINAL_DIR)/$(DESIGN).spef TARGETS_SPEF_fast=$(REL3_FINAL_DIR)/$(DESIGN).spef
 
 # the final folder is taken as it stands, so that no check starts the layout again, and the views
 # are written afresh each time
-rel3-checks:
+rel3-checks: rel3-reference
 	test -f $(REL3_FINAL_DEF) || { echo "rel3-checks: no release 3.0 layout at $(REL3_FINAL_DEF)"; exit 1; }
 	rm -rf $(REL3_BUILD)/views $(REL3_BUILD)/handoff
 	$(REL3_OWN) scan-enable buffer-census
@@ -1072,3 +1095,10 @@ rel3-picture:
 	PICTURE_DEF=$(REL3_FINAL_DEF) PICTURE_NETS=$(REL3_FINAL_DIR)/gated_nets.txt \
 		PICTURE_FILE=$(REL3_FINAL_DIR)/$(DESIGN)_gated.png $(PICTURE) flow/revision_picture.tcl
 	convert $(REL3_FINAL_DIR)/$(DESIGN)_gated_area.png -resize 600x -colors 64 $(REL3_FINAL_DIR)/$(DESIGN)_gated_area_small.png
+
+# release 3.0's final layout against the checksum of the build that took its record (run record r09_power)
+RELEASE_3_0_DEF_SHA256 := a29463969b689c1f75723f3e37e479ec73e64f37afbea5861672c3f274dc3ad1
+.PHONY: rebuild-check-3
+
+rebuild-check-3:
+	echo "$(RELEASE_3_0_DEF_SHA256)  $(REL3_FINAL_DEF)" | sha256sum --check

@@ -167,7 +167,7 @@ def read_cell(body, scale, voltage):
 def read_census(path):
     counts = {}
     for line in Path(path).read_text().splitlines()[2:]:
-        match = re.match(r"^(.*?)\s+(\d+)\s+[\d.]+$", line)
+        match = re.match(r"^(.*?)\s+(\d+)\s+[\d.]+(\s+\d+\s+[+-]\d+)?$", line)
         if match:
             counts[match[1]] = int(match[2])
     holds = {}
