@@ -17,6 +17,7 @@ every finding. The rows come from these reviews and runs:
 * rows 28 to 40, the review of the release 1.1 specification
 * rows 41 to 45, the review of the plan's release 2.0 section
 * rows 46 to 54, the review of the plan's release 2.1 section
+* rows 55 to 61, the review of the plan's release 3.0 section
 
 A test below is a run of the top-level testbench (``test=NAME``).
 
@@ -584,3 +585,71 @@ findings, which the plan and Accentor-ILV floorplan and clocking answer.
      - The interface says so. The register serves release 2.1 and later
        releases.
      - no run
+   * - 55
+     - A memory clock gate as first planned takes the macros' lead and breaks
+       the clock-pin slew: the smallest gate gives about 330 ps of transition
+       into a macro clock pin at SS, and the clock stage took macro pins only
+       from the clock port's own net, so a pin behind a gate would lose release
+       2.0's lead and the macro-input hold cells would grow.
+     - serious
+     - Each gate drives its pin through a BUFx4 beside the macro (42.0 to
+       43.3 ps at TT). The clock stage holds each gate's clock input off the
+       tree and joins it with a buffer beside the tap it takes, as far up as
+       the lead needs, and the final repair sizes that buffer on the routed
+       parasitics: the pins lead by 35.2 to 52.2 ps at SS within the 68.2 ps
+       of ``cclk`` skew. In the sign-off the memory gates' enables keep at
+       least +116.4 ps of setup at SS, and the macro-input hold cells are
+       1,574 against release 2.0's 1,945.
+     - targets report and buffer census of release 3.0; ``clocks`` and
+       ``slack`` of ``accentor_ilv_3``
+   * - 56
+     - The clock-tree lever had no room on ``cclk``, and a tree change moves
+       the port budgets of the views, which count from each clock's mean
+       arrival.
+     - serious
+     - The trees keep 70 ps of skew and 300 ps of insertion, and the clock
+       stage trims each tree to release 2.0's mean arrival. ``cclk``,
+       ``lclk0``, ``lclk1`` and ``lclk3`` lie within 2.4 ps of release 2.0's
+       at SS. ``lclk2`` lies 6.3 ps later and stands open in
+       ``signoff/pending`` with its cause. No leaf was made smaller for power.
+     - targets report of release 3.0 beside release 2.0's; the integration
+       notes' table of mean arrivals
+   * - 57
+     - Hold at its cause was listed as a power lever, though the hold cells
+       draw well under 1 mW.
+     - minor
+     - The budget drops it (0.63 mW in all hold cells), keeps the write
+       clocks free and gives the banks 5.86 mW of the 8.19 mW. The banks
+       saved 5.84 mW as built, the read clocks 1.54 mW.
+     - ``make power-budget``; run record ``r09_power``
+   * - 58
+     - A read-gate enable with logic of its own could not be judged by the
+       mutants, which cut the register file out.
+     - minor
+     - Each gate's enable is the net of its port's enable (``ce_in``, and
+       ``issue`` for a read port). The mutants catch 28 of 30 and 20 of 20 on
+       the 3.0 sources, and neither survivor lies in a gate's enable.
+     - ``mutants`` of ``accentor_ilv_3``
+   * - 59
+     - Measuring release 2.1 in the steady window through its own
+       configuration would change its recorded power.
+     - minor
+     - ``signoff/accentor_ilv_2_1_window.toml`` measures it with an output
+       folder of its own (131.53 mW), and the clock network's part is taken
+       from the clock class and the register counts.
+     - ``make power-budget`` beside the power of ``accentor_ilv_3``
+   * - 60
+     - Facts of the plan: the register files' enables are ``ren_in`` and
+       ``wen_in``, the macros' power was split out once, and the spares are
+       360 cells and 72 ties.
+     - minor
+     - The plan was corrected.
+     - no run
+   * - 61
+     - CI already took 22.7 minutes, and a flat layout needs much memory.
+     - minor
+     - Release 3.0's placement and early sign-off take release 2.0's place in
+       CI. ``make signoff`` starts release 3.0's layout only when release
+       1.1's is done, so that no more than two layouts run at once.
+     - CI time in run record ``r09_power``; the clean run of the five
+       releases has not been run yet

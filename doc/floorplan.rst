@@ -2006,3 +2006,84 @@ Inserted cells draw little: the 1,945 macro-input hold cells 0.61 mW, the
 setup and design repair buffers 3.5 mW, and the 1,705 port buffers 1.4 mW. The
 levers and the goal are given in the Accentor-ILV specification, Budget of
 release 3.0.
+
+Release 3.0 as built
+~~~~~~~~~~~~~~~~~~~~
+
+The memory gates stand beside their macros as budgeted, each driving its pin
+through a BUFx4 (42.0 to 43.3 ps of transition at TT). Three things were
+found on the way, in the trials that run record ``r09_power`` lists.
+
+First, a gate's clock buffer placed beside the gate hung a wire of up to
+120 um on the tree's upper nets, and every ``cclk`` sink came 33 ps later.
+Each such buffer now stands beside the driver of the net that it taps and
+drives the long wire itself. A level of the tree moves a gated pin by about
+40 ps, more than the room its lead has, so the buffer is also made smaller
+where that keeps the pin late enough (BUFx2 to BUFx12f). The gated path has
+more stages than a register's, so its early and late arrivals at SS lie
+about 44 ps apart against 28 ps, and the route adds 8 to 25 ps to the lead
+that placement estimates give. The clock stage therefore takes each pin to a
+lead of 25 to 35 ps, and the final repair sizes each gate's buffer again on
+the routed parasitics until the pin lies within 56 ps of the clock's
+registers, with early arrivals taken as 0.95/1.05 of the late ones. The pins
+then lead by 35.2 to 52.2 ps at SS, and ``cclk`` has 68.2 ps of skew and
+275.2 ps of insertion.
+
+Second, clock gates in the lane clocks made the tree builder add a level
+under every lane tree, so the lane clocks keep their registers' hold
+multiplexers (Accentor-ILV specification, Release 3.0 as built).
+
+Third, each tree's shape follows its placement. The clock stage takes each
+clock's mean register arrival at SS with a strong driving cell on its port,
+which reads within 4 ps of the views' undriven mean, and trims it to release
+2.0's figure on its own clock-stage database (``CLOCK_MEAN_ARRIVALS``): the
+root buffer at the centre of its loads, a copy of a repeater below the root
+that takes half of its loads, and buffer sizes, each change kept only where it
+brings the mean nearer. The ``lclk2`` tree has 59 leaves against release
+2.0's 39, because the placement spread lane 2's registers further, and the
+trim brings it from 31.8 ps to 9.2 ps over at placement estimates, and 6.3 ps
+over release 2.0's at SS on the routed database. That miss stands open in
+``signoff/pending``. The other four clocks lie within 2.4 ps.
+
+.. list-table:: Mean register clock arrival as the views take it (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.0, SS
+     - Release 3.0, SS
+     - Release 2.0, FF
+     - Release 3.0, FF
+   * - ``cclk``
+     - 199.0
+     - 201.4
+     - 120.0
+     - 121.1
+   * - ``lclk0``
+     - 94.0
+     - 94.7
+     - 57.4
+     - 58.1
+   * - ``lclk1``
+     - 92.5
+     - 91.8
+     - 56.3
+     - 55.7
+   * - ``lclk2``
+     - 95.5
+     - 101.8
+     - 58.2
+     - 61.4
+   * - ``lclk3``
+     - 96.1
+     - 94.2
+     - 58.7
+     - 57.6
+
+The scan inputs were buffered before the chains took them, so a first flop
+near its pin got no buffer and the sign-off found ``scan_in[4]`` meeting logic
+directly. Each scan input now gets a buffer of its own when the chains are
+stitched (``SCAN_IN_BUFFERS``). The final repair recovers power on paths with
+setup slack beyond its 55 ps margin (``ECO_RECOVER_POWER``), which saved
+0.9 mW in the window at a cost of 2 ps of hold at FF. The census counts
+1,574 macro-input hold cells against release 2.0's 1,945, and 5,217 inserted
+buffers against 5,606.

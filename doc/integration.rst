@@ -554,6 +554,163 @@ figure that Views read gives for release 2.0 (+11.1 ps) cannot have come from
 the view as delivered, and a top must remove the library names to read those
 views at FF.
 
+Release 3.0
+-----------
+
+Release 3.0 is the release 2.1 function built afresh into release 2.0's
+outline, with the clocks of idle memories and held register groups stopped
+(Accentor-ILV specification, Release 3.0). ``REVISION`` reads 0x00000300.
+``make signoff-3`` builds it under ``build/rel3/``, runs the sign-off of
+``signoff/accentor_ilv_3.toml`` and writes the hand-off into
+``build/rel3/handoff/``. For the top it changes the following:
+
+* The outline, ports, pins and pin order are release 2.0's, and the sign-off's
+  frozen table compares them with release 2.0's final DEF. The LEF view has
+  release 2.0's pins and outline.
+* The GDS, netlist and SPEF are new, from a new placement. The spare list
+  gives the 360 spare cells and 72 ties on release 2.0's grid, each at its new
+  place.
+* The Liberty views have release 2.0's pins and arcs, with new figures.
+* The SDC views keep release 2.1's form (one view per mode for both corners,
+  no library in the driving cells, ``scan_en`` held at the scan flops). Their
+  port budgets count from each clock's mean register arrival, which moves by
+  at most 2.4 ps from release 2.0's for ``cclk``, ``lclk0``, ``lclk1`` and
+  ``lclk3``. ``lclk2``'s lies 6.3 ps later at SS and 3.2 ps later at FF, so
+  the budgets of ``host_data2`` move by that much (Accentor-ILV floorplan and
+  clocking, Release 3.0 as built).
+* The block draws less power, so its supply current and drop fall (below).
+
+.. list-table:: Mean register clock arrival from which the views count (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.0, SS
+     - Release 3.0, SS
+     - Release 2.0, FF
+     - Release 3.0, FF
+   * - ``cclk``
+     - 199.0
+     - 201.4
+     - 120.0
+     - 121.1
+   * - ``lclk0``
+     - 94.0
+     - 94.7
+     - 57.4
+     - 58.1
+   * - ``lclk1``
+     - 92.5
+     - 91.8
+     - 56.3
+     - 55.7
+   * - ``lclk2``
+     - 95.5
+     - 101.8
+     - 58.2
+     - 61.4
+   * - ``lclk3``
+     - 96.1
+     - 94.2
+     - 58.7
+     - 57.6
+
+Power of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the sign-off's power check at the typical corner with
+the workload's activity: the steady window from 1538.336 ns to the end of the
+run, and the whole run. They rest on the memories' typical-only views and the
+specification's fixed memory powers, so they are estimates. Those views charge
+an energy on every edge of a memory clock pin, whatever the enables do, so a
+stopped memory clock is where they show the saving. A compiled memory would
+show part of it through its own enable.
+
+.. list-table:: Power by the sign-off's classes (mW, estimates)
+   :header-rows: 1
+
+   * - Class
+     - Release 2.1, steady window
+     - Release 3.0, steady window
+     - Release 2.1, whole run
+     - Release 3.0, whole run
+   * - Clock network
+     - 8.30
+     - 8.04
+     - 8.31
+     - 8.04
+   * - Sequential
+     - 26.48
+     - 25.84
+     - 25.87
+     - 25.25
+   * - Combinational
+     - 15.64
+     - 15.05
+     - 14.10
+     - 13.61
+   * - Memories (views and the specification's fixed figures)
+     - 81.12
+     - 73.73
+     - 81.07
+     - 72.00
+   * - Internal
+     - 89.88
+     - 81.39
+     - 89.05
+     - 78.95
+   * - Switching
+     - 20.49
+     - 20.09
+     - 19.12
+     - 18.79
+   * - Leakage
+     - 1.57
+     - 1.56
+     - 1.57
+     - 1.56
+   * - Total
+     - 131.53
+     - 122.65 (6.8% less)
+     - 129.35
+     - 118.90 (8.1% less)
+
+The drop runs of release 3.0's database read 2.14% on ``VDD`` and 2.19% on
+``VSS`` at the flow's default activity with the strap feed (release 2.1:
+2.89% and 3.05%), and 1.21% and 1.69% at the workload's activity; with bumps
+of 20 um at a 40 um pitch, 2.30% and 2.61% at default activity (``make
+rel3-checks``; estimates).
+
+SDC views of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views keep release 2.1's form. The shift view leaves 74 clock-gate test
+enables unconstrained, each with its reason: release 2.1's 52 and the 22 new
+gates. ``make rel3-checks`` read them as a top does:
+
+.. list-table:: Reading of the SDC views of release 3.0 (ps)
+   :header-rows: 1
+
+   * - View and corner
+     - Worst setup
+     - Worst hold
+     - Unconstrained endpoints
+   * - ``func`` at SS
+     - +48.36
+     - +26.32
+     - 0
+   * - ``func`` at FF
+     - +141.05
+     - +9.44
+     - 0
+   * - ``shift`` at SS
+     - +110.18
+     - +26.32
+     - 74, each with its reason
+   * - ``shift`` at FF
+     - +377.98
+     - +9.44
+     - 74, each with its reason
+
 Hand-off views
 --------------
 

@@ -251,7 +251,7 @@ Registers
    * - 0x0E
      - ``REVISION`` (release 2.1)
      - read
-     - 0x00000201
+     - 0x00000201; release 3.0: 0x00000300
      - bits 15:8: major release number; bits 7:0: minor release number; bits
        31:16 read 0
    * - 0x10 + i
@@ -269,7 +269,8 @@ that was cut short they are not defined. ``LANE_NUMBERS_LO`` and
 with busy clear before the first read and after the second. The valid bits of
 ``LANE_ID_STATUS`` are defined only while the busy bit is clear, and read 0 in
 mode 0. Bits 31:24 of a ``UNIQUE_MARKER`` entry read 0. ``REVISION`` reads
-0x00000201 in release 2.1, in both identification modes, after any reset and
+0x00000201 in release 2.1 and 0x00000300 in release 3.0, in both
+identification modes, after any reset and
 in any state of alignment, and a write to it has no effect. Releases 1.0, 1.1
 and 2.0 read 0 there, as at any unmapped address, so a value of 0 does not tell
 them apart. Software
@@ -379,7 +380,7 @@ Requests that meet
    * - A ``REVISION`` read header waiting while a read response of another
        register is held by ``cfg_out_ready`` low (release 2.1)
      - the held response is sent unchanged; the ``REVISION`` header is taken
-       once the response has gone and answered with 0x00000201
+       once the response has gone and answered with the release's value
 
 Resets
 ------

@@ -967,9 +967,10 @@ The change as built takes nine spare gates, eight from group 18 and one from
 group 17, against the budget's nine from three groups, and joins the terms
 ahead of the hold multiplexer instead of at the D pins (Accentor-ILV floorplan
 and clocking, Release 2.1 as built). It adds 117 um of wire and removes 24 um,
-all on M2 to M4: 67 um in the nine new nets, 43 um in the seven existing nets
-that gain a branch or are routed again, and 8 um in three tie nets. Cells, utilisation, die and placed cell count
-stay those of release 2.0, as budgeted.
+all on M2 to M4 with the via landings on M1, so that the masks M1 to M4 and V1
+to V3 change: 67 um in the nine new nets, 43 um in the seven existing nets
+that gain a branch or are routed again, and 8 um in three tie nets. Cells,
+utilisation, die and placed cell count stay those of release 2.0, as budgeted.
 
 Release 3.0: power recovery on the release 2.1 function
 -------------------------------------------------------
@@ -1123,3 +1124,19 @@ views stay as they are, so leaf sizes are kept for holding the mean arrivals.
 Hold cells draw 0.63 mW in all and are not a lever. Cells, utilisation and the
 placed cell count stay near release 2.1's: the gates add about one cell a
 memory port and a group, and each gate removes a group's hold multiplexers.
+
+Release 3.0 as built
+~~~~~~~~~~~~~~~~~~~~
+
+The register groups of the lane clocks keep their hold multiplexers. With a
+clock gate in each lane front end and settings unit, the tree builder put a
+level more under every lane tree, whose mean arrival then lay up to 41 ps
+later than release 2.0's (Accentor-ILV floorplan and clocking, Release 3.0 as
+built). The groups of ``cclk`` in the table above have their gates: the lane
+maps, spacing, response word, lane numbers, lookup bits and the four settings
+transfers, 334 bits behind ten gates. The lane clocks' groups were predicted at
+0.32 mW of the 0.84 mW of the register lever.
+
+The final repair of release 3.0 also recovers power on paths with setup slack
+beyond its margin, by smaller or slower cells, with the margins of the release
+kept at both corners. The budget did not count that lever.

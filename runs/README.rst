@@ -232,3 +232,30 @@ One row per run that decided something. Setup is the worst slack at SS with
      - 0
      - 0
      - 34,892
+   * - ``r09_power`` trial 4, leaf sizes toward release 2.0's means
+     - working copy ahead of abc1b29
+     - sign-off, FAIL (scan input without a buffer, power 124.67 mW)
+     - +65.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 34,892
+   * - ``r09_power`` trial 7, gate buffers sized at the clock stage
+     - working copy ahead of abc1b29
+     - targets report: cclk skew 79.9 ps; power 123.54 mW
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 34,892
+   * - ``r09_power`` release 3.0, gate buffers sized on the routed database
+     - 1b0560a
+     - sign-off, PASS (record taken)
+     - +66.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 34,892
