@@ -651,5 +651,5 @@ findings, which the plan and Accentor-ILV floorplan and clocking answer.
      - Release 3.0's placement and early sign-off take release 2.0's place in
        CI. ``make signoff`` starts release 3.0's layout only when release
        1.1's is done, so that no more than two layouts run at once.
-     - CI time in run record ``r09_power``; the clean run of the five
-       releases has not been run yet
+     - CI, 12 steps passed in 19.7 minutes (run record ``r09_power``); the
+       clean run of the five releases has not been run yet

@@ -310,7 +310,18 @@ The function checks of the 3.0 sources::
 The trial sign-off of trial 4 gave SIGNOFF FAIL: ``scan_in[4]`` met logic
 with no buffer, and power in the window read 124.67 mW against the goal.
 
-@CI@
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone of commit 9a576d9,
+beside the working runs)::
+
+    === placement_3 passed in 176 s
+    === early_3 passed in 281 s
+    === lane_id_function passed in 411 s
+    === revision_function passed in 108 s
+    failed steps: none
+    ci: 12 passed, 0 failed
+
+It took 19.7 minutes, against 22.7 minutes for the CI of release 2.1, with
+release 3.0's placement and early sign-off in place of release 2.0's.
 
 Not run
 -------
