@@ -109,8 +109,8 @@ estimates on the memories' typical-only views.
 The banks and read clocks are measured on the memory instances, the
 register groups on the units that hold them (``u_config``, ``u_deskew``,
 ``u_settingsN``), the trees on the clock tree's cells, and the rest as the
-remainder. Power recovery alone was 0.90 mW: the same layout without it drew
-123.54 mW in the window.
+remainder. Power recovery gave most of that: trial 7, without it, drew
+123.54 mW in the window and trial 8, with it, 122.64 mW.
 
 Trials
 ------
