@@ -652,4 +652,5 @@ findings, which the plan and Accentor-ILV floorplan and clocking answer.
        CI. ``make signoff`` starts release 3.0's layout only when release
        1.1's is done, so that no more than two layouts run at once.
      - CI, 12 steps passed in 19.7 minutes (run record ``r09_power``); the
-       clean run of the five releases has not been run yet
+       clean run of the five releases, whose release 1.1 sign-off was killed
+       by the memory limit when a fourth sign-off ran beside it

@@ -8,8 +8,8 @@ The figures below come from the working build of the layout scripts at commit
 1b0560a (final DEF SHA-256 a2946396..., ``make rebuild-check-3``), made on the
 release 1.0 and 2.0 databases of the clean run of commit ce37239, from one
 whole run of the sign-off command with ``--record`` on it, and from the
-release's own checks. The clean run of all five releases has not been run
-yet (Not run).
+release's own checks. A clean run of all five releases then rebuilt the same
+layout byte for byte, but did not complete (Verdicts).
 
 .. image:: r09_power.png
    :width: 250
@@ -310,6 +310,32 @@ The function checks of the 3.0 sources::
 The trial sign-off of trial 4 gave SIGNOFF FAIL: ``scan_in[4]`` met logic
 with no buffer, and power in the window read 124.67 mW against the goal.
 
+The clean run: a fresh clone of commit 6af6c48 beside the locked limits, with
+``build/`` empty, ran ``make signoff`` at eight threads from 18:49. Its lines::
+
+    build/flow/final/accentor_ilv.def: OK
+    SIGNOFF PASS accentor_ilv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    build/rel2/flow/final/accentor_ilv.def: OK
+    SIGNOFF PASS accentor_ilv_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS accentor_ilv_2_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/rel3/flow/final/accentor_ilv.def: OK
+    SIGNOFF PASS accentor_ilv_3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    reset simulation passed: 185 core cycles out of reset
+    scan shift simulation passed on 16 chains
+    every target met but mean_arrival_lclk2, which signoff/pending lists as open
+    ERROR routing      4 of 5 items passed, 1700 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 87 STEP 3042 ;; ...
+    make[1]: *** [Makefile:675: signoff-lane-id] Killed
+
+Release 3.0's record check passed (21 of 21) and its whole-run power read
+118.903 mW, as on the working build. Release 1.1's sign-off was killed by the
+machine's memory limit. A ``--release`` run of ``signoff/accentor_ilv_3.toml``
+on the working build had been started beside the clean run's three
+sign-offs, and the kernel killed it and release 1.1's router and sign-off
+(``Out of memory``, three processes of 7 to 7.4 GB). Release 1.1's sign-off
+was started again on the same build and had not ended when this record was
+written.
+
 CI (``.ci/run`` with an empty ``HOME`` in a fresh clone of commit 9a576d9,
 beside the working runs)::
 
@@ -326,9 +352,11 @@ release 3.0's placement and early sign-off in place of release 2.0's.
 Not run
 -------
 
-* The clean run of all five releases from a fresh clone (``make signoff``),
-  the ``--release`` run of ``signoff/accentor_ilv_3.toml`` and the tag.
-  Release 1.0's and 2.0's layouts were rebuilt with the changed flow scripts
-  in a scratch build folder and matched their recorded checksums.
-* The record check of ``accentor_ilv_3`` against the record it wrote.
+* A complete clean run: release 1.1's sign-off in it was killed (Verdicts),
+  and a run of it again has not ended. The ``--release`` run of
+  ``signoff/accentor_ilv_3.toml`` was killed with it, and the tag v3.0 is
+  not set.
+* Before the clean run, release 1.0's and 2.0's layouts were rebuilt with the
+  changed flow scripts in a scratch build folder and matched their recorded
+  checksums.
 * A flat timing of two blocks side by side (the design is flat).
