@@ -262,7 +262,7 @@ One row per run that decided something. Setup is the worst slack at SS with
    * - ``r09_power`` clean run of releases 1.0 to 3.0
      - 6af6c48
      - 1.0, 2.0, 2.1 and 3.0 PASS, 3.0 rebuilt byte for byte; 1.1 killed by
-       the memory limit
+       the memory limit, PASS when run again on the same build
      - +66.7
      - 0
      - +9.2

@@ -333,8 +333,13 @@ machine's memory limit. A ``--release`` run of ``signoff/accentor_ilv_3.toml``
 on the working build had been started beside the clean run's three
 sign-offs, and the kernel killed it and release 1.1's router and sign-off
 (``Out of memory``, three processes of 7 to 7.4 GB). Release 1.1's sign-off
-was started again on the same build and had not ended when this record was
-written.
+was run again on the same build (``make signoff-lane-id``)::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS accentor_ilv_lane_id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    reset simulation passed: 185 core cycles out of reset
+    scan shift simulation passed on 16 chains
+    every target met
 
 CI (``.ci/run`` with an empty ``HOME`` in a fresh clone of commit 9a576d9,
 beside the working runs)::
@@ -352,8 +357,8 @@ release 3.0's placement and early sign-off in place of release 2.0's.
 Not run
 -------
 
-* A complete clean run: release 1.1's sign-off in it was killed (Verdicts),
-  and a run of it again has not ended. The ``--release`` run of
+* A clean run in one piece: release 1.1's sign-off in it was killed and run
+  again on the same build (Verdicts). The ``--release`` run of
   ``signoff/accentor_ilv_3.toml`` was killed with it, and the tag v3.0 is
   not set.
 * Before the clean run, release 1.0's and 2.0's layouts were rebuilt with the
