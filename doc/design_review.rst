@@ -652,5 +652,8 @@ findings, which the plan and Accentor-ILV floorplan and clocking answer.
        CI. ``make signoff`` starts release 3.0's layout only when release
        1.1's is done, so that no more than two layouts run at once.
      - CI, 12 steps passed in 19.7 minutes (run record ``r09_power``); the
-       clean run of the five releases, whose release 1.1 sign-off was killed
-       by the memory limit when a fourth sign-off ran beside it
+       clean run of commit adcb882, in one piece with nothing beside it, at
+       most two layouts and three sign-offs at once: 46.5 of 47 GB at its
+       peak, with a swap file added during the run (0.5 GB used); the clean
+       run before it, whose release 1.1 sign-off was killed by the memory
+       limit when a fourth sign-off ran beside it

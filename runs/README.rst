@@ -269,3 +269,13 @@ One row per run that decided something. Setup is the worst slack at SS with
      - 0
      - 0
      - 34,892
+   * - ``r09_power`` clean run in one piece of releases 1.0 to 3.0
+     - adcb882
+     - all five PASS with record checks, all five rebuilt to their checksums;
+       ``--release`` of 3.0 PASS; tag v3.0
+     - +66.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 34,892

@@ -8,8 +8,9 @@ The figures below come from the working build of the layout scripts at commit
 1b0560a (final DEF SHA-256 a2946396..., ``make rebuild-check-3``), made on the
 release 1.0 and 2.0 databases of the clean run of commit ce37239, from one
 whole run of the sign-off command with ``--record`` on it, and from the
-release's own checks. A clean run of all five releases then rebuilt the same
-layout byte for byte, but did not complete (Verdicts).
+release's own checks. The clean run of all five releases from commit adcb882
+rebuilt the same layout byte for byte and signed off all five, and the
+``--release`` run followed on its build (Verdicts).
 
 .. image:: r09_power.png
    :width: 250
@@ -341,6 +342,58 @@ was run again on the same build (``make signoff-lane-id``)::
     scan shift simulation passed on 16 chains
     every target met
 
+The clean run in one piece: a fresh clone of commit adcb882 beside the
+locked limits, with ``build/`` empty, ran ``make signoff`` at eight threads
+from 21:49 with nothing else running beside it, and ended with exit status 0
+after 138 minutes. Its lines::
+
+    build/flow/final/accentor_ilv.def: OK
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS accentor_ilv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS accentor_ilv_lane_id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/rel2/flow/final/accentor_ilv.def: OK
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS accentor_ilv_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS accentor_ilv_2_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/rel3/flow/final/accentor_ilv.def: OK
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS accentor_ilv_3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    reset simulation passed: 185 core cycles out of reset
+    scan shift simulation passed on 16 chains
+    every target met but mean_arrival_lclk2, which signoff/pending lists as open
+
+The last three lines are release 3.0's own checks; releases 1.0, 1.1, 2.0 and
+2.1 gave the same reset and scan lines and "every target met". The release
+1.1 ECO layout's final DEF has the SHA-256 of run record ``r06_lane_id``
+(bddb6695...) and the release 2.1 layout's that of run record
+``r08_revision`` (b0e44f87...). Release 3.0's figures are those of the
+working build: setup +66.7 ps, hold +9.2 ps, 122.65 mW in the window and
+118.903 mW over the whole run.
+
+Memory, sampled every 20 s: with release 1.1's, 2.1's and 3.0's sign-offs
+side by side, use reached 46.5 GB of 47 GB at 23:04, 1.8 GB left. A 16 GB
+swap file was added at 23:13, during the run, and at most 0.5 GB of it was
+used. No process was killed.
+
+The ``--release`` run on the same build, at eight threads with nothing beside
+it::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 448 s
+    PASS  slack        42 of 42 items passed, 576 s
+    PASS  power        7 of 7 items passed, 1177 s
+    PASS  mutants      2 of 2 items passed, 1971 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS accentor_ilv_3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It took 51 minutes. The two rows of ``signoff/pending``, the interleaver
+figure and lane 2's mean arrival, are the project's own rows, which no check
+of the command judges, so they hold nothing open at the release bars. Release 3.0 is tagged v3.0 on the commit that
+records these runs.
+
 CI (``.ci/run`` with an empty ``HOME`` in a fresh clone of commit 9a576d9,
 beside the working runs)::
 
@@ -357,10 +410,9 @@ release 3.0's placement and early sign-off in place of release 2.0's.
 Not run
 -------
 
-* A clean run in one piece: release 1.1's sign-off in it was killed and run
-  again on the same build (Verdicts). The ``--release`` run of
-  ``signoff/accentor_ilv_3.toml`` was killed with it, and the tag v3.0 is
-  not set.
+* The first clean run (commit 6af6c48) was not in one piece: release 1.1's
+  sign-off in it was killed and run again on the same build. The clean run of
+  commit adcb882 replaces it.
 * Before the clean run, release 1.0's and 2.0's layouts were rebuilt with the
   changed flow scripts in a scratch build folder and matched their recorded
   checksums.
