@@ -671,8 +671,8 @@ The latest lane holds 7 to 8 rows when its synchronised fill reaches 4,
 because the synchronised write pointer lags by 3 to 4 rows. At the largest
 legal skew the earliest lane starts three rows below the write side's full
 count, and its synchronised fill of 53 to 54 rows is below the excess-skew
-threshold. In steady traffic the bench measured 55 to 57 rows on the earliest
-lane and 6 to 8 on the latest, and 1.0 ns of core-clock wander passed
+threshold. In steady traffic the synchronised fills read 54 to 56 rows on the
+earliest lane and 5 to 7 on the latest, and 1.0 ns of core-clock wander passed
 (``skew43``). The alignment procedure is in the Accentor-ILV specification,
 Alignment.
 

@@ -165,11 +165,13 @@ dropped, so after a reset in mid-packet the parser resumes at the next header.
 
 A word with the request code whose opcode is not 1 or 2, or whose bits 19:8
 are not zero, is dropped and sets the malformed bit in ``ERRORS``. A write takes
-effect in the cycle after its data word is accepted. ``cfg_in_ready`` falls in
-the cycle after every accepted word and rises one cycle later, unless the word
-completed a request. It then rises after the last response word is taken. A
-write is therefore a header, one idle cycle and the data word. Only one response is outstanding: after a request is complete,
-``cfg_in_ready`` stays low until the last word of its response has been taken.
+effect in the cycle after its data word is accepted. The response header is
+valid in the second cycle after the word that completes the request is
+accepted, and a read's data word in the cycle after its header is taken.
+``cfg_in_ready`` falls in the cycle after every accepted word and rises one
+cycle later, unless the word completed a request. It then rises in the cycle
+after the last response word is taken. A write is therefore a header, one idle
+cycle and the data word, and only one response is outstanding.
 A write to an unmapped or read-only address has no effect and is answered as
 usual. A read of an unmapped address returns zero.
 
@@ -260,22 +262,21 @@ Registers
      - 0
      - bits 23:0: {UM2, UM1, UM0} of the marker that lane number i carries
 
-A value of 0 in a threshold field is taken as 1. A spacing below 1,000 symbols
-is taken as 1,000. The register reads back what was written. The lane numbers
-of a host lane are meaningful only while its locked bit is set, and in mode 1
-only while the busy bit is clear and every valid bit is set. After a lookup
-that was cut short they are not defined. ``LANE_NUMBERS_LO`` and
+Bits that the table does not list read 0, and writes to them have no effect. A
+value of 0 in a threshold field is taken as 1. A spacing below 1,000 symbols is
+taken as 1,000. The fields read back as written, before the clamps. The lane
+numbers of a host lane are meaningful only while its locked bit is set, and in
+mode 1 only while the busy bit is clear and every valid bit is set. After a
+lookup that was cut short they are not defined. ``LANE_NUMBERS_LO`` and
 ``LANE_NUMBERS_HI`` come from one lookup if ``LANE_ID_STATUS`` reads the same
 with busy clear before the first read and after the second. The valid bits of
 ``LANE_ID_STATUS`` are defined only while the busy bit is clear, and read 0 in
-mode 0. Bits 31:24 of a ``UNIQUE_MARKER`` entry read 0. ``REVISION`` reads
-0x00000201 in release 2.1 and 0x00000300 in release 3.0, in both
-identification modes, after any reset and
-in any state of alignment, and a write to it has no effect. Releases 1.0, 1.1
-and 2.0 read 0 there, as at any unmapped address, so a value of 0 does not tell
-them apart. Software
-loads the table in mode 0 and then sets ``CONTROL`` bit 2, because a table
-write in mode 1 restarts alignment.
+mode 0. ``REVISION`` reads 0x00000201 in release 2.1 and 0x00000300 in release
+3.0, in both identification modes, after any reset and in any state of
+alignment, and a write to it has no effect. Releases 1.0, 1.1 and 2.0 read 0
+there, as at any unmapped address, so a value of 0 does not tell them apart.
+Software loads the table in mode 0 and then sets ``CONTROL`` bit 2, because a
+table write in mode 1 restarts alignment.
 
 .. list-table::
    :header-rows: 1
@@ -311,10 +312,14 @@ Settings in the lane domains
 ``MARKER_SPACING`` and ``LOCK_THRESHOLDS`` are carried to every front end by a
 request and acknowledge handshake. A write to either starts a transfer of both
 to all four lanes. A write that arrives while a transfer runs is sent when it
-ends, so every lane ends with the last value written. A transfer is also sent
-to a lane when its reset ends, and to all lanes when the core reset ends, with
-the values in the registers (the defaults after a core reset). A front end whose
-settings change returns to Hunt and relocks.
+ends, so every lane ends with the last value written. Each lane out of reset
+acts on a write within 64 ``cclk`` cycles of its data word, a running transfer
+included. A transfer is also sent to a lane when its reset ends, and to all
+lanes when the core reset ends. A transfer carries the values in the registers
+when it starts: the defaults after a core reset, unless a settings write comes
+before it starts. A front end whose values in force change (after the clamps of
+Registers) returns to Hunt and relocks, and a write that leaves them as they
+are changes nothing in the lanes.
 
 Requests that meet
 ------------------
@@ -325,7 +330,8 @@ Requests that meet
    * - Case
      - Outcome
    * - A write to ``ERRORS`` in the cycle an error is set
-     - the error bit is set
+     - the error bit is set; an error that drops ``line_valid`` sets its bit in
+       the last cycle in which ``line_valid`` is high
    * - A read of ``ERRORS``, ``STATUS``, ``LANE_ID_STATUS`` or
        ``LANE_NUMBERS`` in the cycle a bit changes
      - either value; the order is free
@@ -333,9 +339,11 @@ Requests that meet
      - ``line_valid`` is low from the second cycle after the data word and
        alignment restarts with the new map; no error is set
    * - A bypass write while aligned
-     - the interleaver changes at one message boundary, within 8 cycles;
-       ``line_valid`` stays high
-   * - A spacing or threshold write that changes a value while aligned
+     - the interleaver changes at one message boundary, within 8 cycles of
+       the data word, counted to the line word in which the first message with
+       the new setting starts; ``line_valid`` stays high
+   * - A spacing or threshold write while aligned whose values in force
+       change (after the clamps of Registers)
      - the lanes relock, so the loss of lock sets bits 15:12 and alignment
        restarts
    * - Two settings writes in consecutive cycles
@@ -393,15 +401,15 @@ Resets
    * - ``core_rst_n``
      - From the edge, ``cfg_in_ready``, ``cfg_out_valid`` and ``line_valid``
        are low. The registers return to their defaults, the interleavers and
-       the read side clear, and the defaults are sent to the lanes after the
-       reset ends. Lanes whose settings change relock. The first request word
-       offered in the first cycle after the reset synchroniser releases is
-       accepted.
+       the read side clear, and a settings transfer to the lanes starts after
+       the reset ends. Lanes whose values in force change relock. The first
+       request word offered in the first cycle after the reset synchroniser
+       releases is accepted.
    * - ``lane_rst_n`` i
      - Front end i loses lock and clears its write pointer, and host words are
-       ignored. If aligned, the core sets the lane reset bit, sets
-       ``line_valid`` low and realigns once lane i relocks. Other lanes keep
-       lock and set no error.
+       ignored. If aligned, the core sets the lane reset bit, not the
+       loss-of-lock bit, sets ``line_valid`` low and realigns once lane i
+       relocks. Other lanes keep lock and set no error.
    * - ``core_rst_n``, release 1.1 state
      - The table, ``CONTROL`` bit 2, ``LANE_ID_STATUS`` and the unknown-marker
        bit clear, so the block restarts in mode 0 with an empty table.

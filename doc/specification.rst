@@ -133,19 +133,26 @@ Each sub-stream has its own lock state machine.
        of one.
    * - Verify
      - At each tracked position, one marker spacing later, a match increments
-       the count and a miss returns to Hunt. When the count reaches the lock
-       threshold, the sub-stream is locked.
+       the count and a miss returns to Hunt. Hunt resumes with the word after
+       the one in which the missed marker was due. When the count reaches the
+       lock threshold, the sub-stream is locked.
    * - Locked
      - A match clears the miss count and a miss increments it. When the miss
        count reaches the unlock threshold, the sub-stream returns to Hunt.
+       Hunt resumes with the word after the one in which the missed marker
+       was due.
 
 The lock and unlock thresholds are in ``LOCK_THRESHOLDS``. A host lane reports
 locked 7 ``lclk`` cycles after all four of its sub-streams are locked, and its
-lane numbers change only while it reports unlocked. While a sub-stream is
-locked, the marker flag and bit offset in its rows come from the tracked
-position, not from the match, so a marker with bit errors below the unlock
-threshold passes unnoticed. A change of spacing or thresholds received from the
-core returns all four sub-streams to Hunt.
+lane numbers change only while it reports unlocked. ``STATUS`` follows a
+lane's lock or loss of lock, and a loss of lock or lane reset while aligned
+sets its ``ERRORS`` bit and takes ``line_valid`` low, within 24 ``cclk`` cycles
+of the host word that completes the deciding marker (of the reset pin for a
+lane reset). While a sub-stream is locked, the marker flag and bit offset in
+its rows come from the tracked position, not from the match, so a marker with
+bit errors below the unlock threshold passes unnoticed. A change of the spacing
+or thresholds in force, as received from the core, returns all four sub-streams
+to Hunt.
 
 Re-slip and word delay
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -236,7 +243,7 @@ overflow, or a slip error ends the attempt and sets the excess skew error.
 The buffer is 64 rows deep. The largest legal skew, 43 ns between host lanes, is
 46 rows, and the word delay inside a front end adds 3, so the earliest lane
 runs 49 rows ahead of the latest. In steady traffic at that skew the
-synchronised fills read 55 to 57 rows on the earliest lane and 6 to 8 on the
+synchronised fills read 54 to 56 rows on the earliest lane and 5 to 7 on the
 latest, and the write side sees the read pointer 2 to 4 rows late through its
 synchroniser. The start fill of 4 splits the remaining rows between the two
 sides, so that the block tolerates 1.0 ns of core-clock phase wander at 43 ns of
