@@ -222,8 +222,9 @@ Registers
      - ``STATUS``
      - read
      - 
-     - bits 3:0: lane locked; bit 4: aligned; bit 5: ``line_valid`` as seen at
-       the port; bits 11:8: lane in reset
+     - bits 3:0: lane locked, 0 while the lane is in reset whether or not its
+       clock runs; bit 4: aligned; bit 5: ``line_valid`` as seen at the port;
+       bits 11:8: lane in reset
    * - 0x09
      - ``ERRORS``
      - read, write 1 to clear

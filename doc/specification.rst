@@ -706,6 +706,15 @@ If every sub-stream is valid, the buffers return to following their write
 pointers and the attempt goes on from the quiet-row count of step 2: 64 rows
 with no marker flag, a second re-slip request, hold and start fill as in
 steps 3 to 5. At that second step 5 the block aligns, with no second lookup.
+The second request must reach every lane before that lane's next marker, and
+a lookup can end anywhere in the marker period. The core therefore counts the
+distance to the earliest lane's next marker from the first buffer hold of the
+attempt, at 2.5 symbols a host word and 340 host words in 363 ``cclk`` cycles,
+against the spacing in force. The quiet-row count after a lookup sends the
+request only while more than 32 host words remain. Once 32 or fewer remain,
+the attempt returns to the marker wait of step 2, so that the request goes out
+after the next marker has passed on every lane and is applied one marker
+period later.
 The lane-order check at every marker row, the first read's row included, uses
 the looked-up numbers. If any sub-stream is not valid, the unknown-marker bit
 of ``ERRORS`` is set and the attempt restarts from step 1. A restart in the
@@ -732,17 +741,22 @@ Bring-up time in mode 1
 Every attempt in mode 1 takes the unique bits and looks them up before its
 first checked marker row, so that a relock with other lanes is seen at the
 next attempt and a marker with a bit error in its unique bytes costs one
-attempt. The second re-slip is applied at the next tracked marker after the
-quiet-row count, so an attempt in mode 1 takes one marker period more than in
-mode 0 when the lookup, 64 quiet rows and the skew end before that marker,
-and two otherwise. At 43 ns of skew this holds from a spacing of about 1,300
-symbols (520 host words a period). At the default spacing the marker period
-is 111,411.2 host words, or 104.9 us.
+attempt. When the lookup and the 64 quiet rows after it end more than 32 host
+words before the earliest lane's next marker, the second re-slip is applied at
+that marker, and an attempt in mode 1 takes one marker period more than in
+mode 0. Otherwise it is applied one marker later, and the attempt takes two
+periods more. At 43 ns of skew the first case holds from a spacing of about
+1,250 symbols (500 host words a period). Each ``UNIQUE_MARKER`` read that
+meets a compare lengthens the lookup by a cycle, up to about 85 cycles with
+reads back to back, which moves that spacing to about 1,450 symbols. At the
+default spacing the marker period is 111,411.2 host words, or 104.9 us.
 
 From the cycle in which all four lanes report locked, alignment in mode 0
-completes within two marker periods and 200 host words, and in mode 1 within
-three marker periods and 600 host words at spacings of 1,300 symbols and
-more, or four periods and 600 host words below.
+completes within two marker periods and 200 host words. In mode 1 it
+completes within three marker periods and 600 host words at spacings of
+1,300 symbols and more, or 1,450 and more while software reads
+``UNIQUE_MARKER`` during the lookup, and within four periods and 600 host
+words below.
 
 Resets in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
