@@ -34,6 +34,8 @@ LANE_ID_TOOL_VARS = LANE_ID_REPAIR_OPTIONS="-skip_cell_moves -skip_placing_again
 	LANE_ID_REPAIR_HOOK=$(abspath tools/lane_id_repair.tcl)
 # the release's ECO stage on the routed lane identification layout pads only ends below the ECO's hold margin
 LANE_ID_ROUTED_REPAIR_VARS = ECO_HOLD_OPTIONS="-hold_missed_only -hold_margin $(LANE_ID_ROUTED_HOLD_MARGIN)"
+# and on the routed release 3.1 layout to the hold margin of release 2.0 and 3.0's own ECO stage
+FIXES_ROUTED_REPAIR_VARS = ECO_HOLD_OPTIONS="-hold_missed_only -hold_margin $(REL2_HOLD_MARGIN)"
 
 # simulator: four states, or a verilated build
 SIMULATE := poppy sim
