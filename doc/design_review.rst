@@ -18,6 +18,8 @@ every finding. The rows come from these reviews and runs:
 * rows 41 to 45, the review of the plan's release 2.0 section
 * rows 46 to 54, the review of the plan's release 2.1 section
 * rows 55 to 61, the review of the plan's release 3.0 section
+* rows 62 to 65, the review of the mended second re-slip of mode 1 and its
+  bring-up times (release 3.1)
 
 A test below is a run of the top-level testbench (``test=NAME``).
 
@@ -657,3 +659,43 @@ findings, which the plan and Accentor-ILV floorplan and clocking answer.
        peak, with a swap file added during the run (0.5 GB used); the clean
        run before it, whose release 1.1 sign-off was killed by the memory
        limit when a fourth sign-off ran beside it
+   * - 62
+     - The request's margin of 32 host words did not cover a settings
+       transfer that runs when the second request leaves: at 1,261 symbols and
+       43 ns, a ``LOCK_THRESHOLDS`` write of its own value a few cycles before
+       delays the request past the earliest lane's next marker, that lane
+       re-slips a period late and the attempt ends in excess skew.
+     - serious
+     - After a lookup the request waits for an idle settings handshake, and
+       the margin is 48 host words, which covers a transfer that starts in the
+       request's own cycle (Accentor-ILV specification, Lookup).
+     - ``test=mode1_bringup``, the cases with threshold writes during the
+       lookup
+   * - 63
+     - When a lookup outlasts the next marker's rows, the full held buffers
+       drop them, and the marker wait after a return catches the marker after
+       it, so the attempt takes three periods more than mode 0, not two.
+     - minor
+     - The specification says so. The bound of four periods and 600 host
+       words holds, because this needs a period of about 490 host words or
+       less.
+     - ``test=mode1_bringup`` at 1,000 symbols with table reads (4.99
+       periods)
+   * - 64
+     - The plan did not say whether the distance test applies again after a
+       return to the marker wait, and read so, an attempt at 1,200 symbols
+       and 43 ns would return once every period.
+     - minor
+     - The test applies once, after the lookup. After a return the attempt
+       goes on as in step 2.
+     - ``test=mode1_bringup`` at 1,176 to 1,204 symbols (3.98 to 4.00
+       periods)
+   * - 65
+     - The lookup's 23 cycles a sub-stream were itemised as 22, and the number
+       of table reads that can meet a compare was underestimated: reads come
+       one in four cycles, so six meet each sub-stream's compares, 96 in all.
+     - minor
+     - The specification itemises the 23 cycles and gives 464 cycles at most,
+       and the bring-up time with table reads from 1,550 symbols.
+     - ``test=mode1_bringup`` at 1,550 symbols with table reads (3.00
+       periods); no run reads the table at the highest rate

@@ -320,7 +320,10 @@ lanes when the core reset ends. A transfer carries the values in the registers
 when it starts: the defaults after a core reset, unless a settings write comes
 before it starts. A front end whose values in force change (after the clamps of
 Registers) returns to Hunt and relocks, and a write that leaves them as they
-are changes nothing in the lanes.
+are changes nothing in the lanes. An alignment attempt holds its buffers from
+its re-slip request until no transfer runs, so writes that follow each other
+within about 20 ``cclk`` cycles during an attempt can end it with the excess
+skew error, and it starts again once they stop.
 
 Requests that meet
 ------------------

@@ -697,28 +697,36 @@ least 4 rows, does not yet align. It runs a lookup first:
    valid bit is set. With no equal entry, or with two or more, the valid bit
    stays clear and the number is 0.
 #. After sub-stream 15 the busy bit is cleared. The lookup takes 368 ``cclk``
-   cycles, 23 a sub-stream (two row reads, two cycles to take the bits, 16
-   compares and two to count and write the result), and one cycle more for
-   each ``UNIQUE_MARKER`` read that meets a compare, because a register read
-   takes the entry select in the cycle of its read header.
+   cycles, 23 a sub-stream (three cycles to read the two rows, two to take the
+   bits, 16 compares and two to count and write the result), and one cycle
+   more for each ``UNIQUE_MARKER`` read that meets a compare, because a
+   register read takes the entry select in the cycle of its read header. Reads
+   come at most one in four cycles, so at most six meet the compares of one
+   sub-stream, and the lookup takes at most 464 cycles.
 
 If every sub-stream is valid, the buffers return to following their write
 pointers and the attempt goes on from the quiet-row count of step 2: 64 rows
 with no marker flag, a second re-slip request, hold and start fill as in
 steps 3 to 5. At that second step 5 the block aligns, with no second lookup.
-The second request must reach every lane before that lane's next marker, and
-a lookup can end anywhere in the marker period. The core therefore counts the
-distance to the earliest lane's next marker from the first buffer hold of the
-attempt, at 2.5 symbols a host word and 340 host words in 363 ``cclk`` cycles,
-against the spacing in force. The quiet-row count after a lookup sends the
-request only while more than 32 host words remain. Once 32 or fewer remain,
-the attempt returns to the marker wait of step 2, so that the request goes out
-after the next marker has passed on every lane and is applied one marker
-period later.
 The lane-order check at every marker row, the first read's row included, uses
 the looked-up numbers. If any sub-stream is not valid, the unknown-marker bit
 of ``ERRORS`` is set and the attempt restarts from step 1. A restart in the
 lookup's last cycle wins, and no error is set then.
+
+The second request must reach every lane before that lane's next marker, and
+a lookup can end anywhere in the marker period. The core therefore counts the
+distance to the earliest lane's next marker from the first buffer hold of the
+attempt, at 2.5 symbols a host word and 340 host words in 363 ``cclk`` cycles,
+against the spacing in force. After the lookup the quiet-row count sends the
+request only while more than 48 host words remain and no settings transfer
+runs, and at the end of the count it waits for a running transfer to end.
+Once 48 or fewer remain, the attempt returns to the marker wait of step 2 and
+goes on from there as in step 2, without the distance test, so the request
+goes out after the next marker has passed on every lane. The 48 host words
+cover the earliest marker's way to its buffer hold (about 14 host words, word
+delay included), a settings transfer that starts in the cycle of the request
+(about 20 ``cclk`` cycles) and the request's own way to the front ends (about
+5 cycles).
 
 The excess-skew checks of steps 4 and 5 do not apply during the lookup. The
 held buffers fill up in every lookup, and rows that find a buffer full are
@@ -741,20 +749,21 @@ Bring-up time in mode 1
 Every attempt in mode 1 takes the unique bits and looks them up before its
 first checked marker row, so that a relock with other lanes is seen at the
 next attempt and a marker with a bit error in its unique bytes costs one
-attempt. When the lookup and the 64 quiet rows after it end more than 32 host
+attempt. When the lookup and the 64 quiet rows after it end more than 48 host
 words before the earliest lane's next marker, the second re-slip is applied at
 that marker, and an attempt in mode 1 takes one marker period more than in
 mode 0. Otherwise it is applied one marker later, and the attempt takes two
-periods more. At 43 ns of skew the first case holds from a spacing of about
-1,250 symbols (500 host words a period). Each ``UNIQUE_MARKER`` read that
-meets a compare lengthens the lookup by a cycle, up to about 85 cycles with
-reads back to back, which moves that spacing to about 1,450 symbols. At the
-default spacing the marker period is 111,411.2 host words, or 104.9 us.
+periods more, or three when the lookup outlasts the next marker's rows, which
+the full held buffers then drop. At 43 ns of skew the first case holds from a
+spacing of about 1,290 symbols (516 host words a period), and from about
+1,510 symbols with ``UNIQUE_MARKER`` reads in every fourth cycle of the
+lookup. At the default spacing the marker period is 111,411.2 host words, or
+104.9 us.
 
 From the cycle in which all four lanes report locked, alignment in mode 0
 completes within two marker periods and 200 host words. In mode 1 it
 completes within three marker periods and 600 host words at spacings of
-1,300 symbols and more, or 1,450 and more while software reads
+1,300 symbols and more, or 1,550 and more while software reads
 ``UNIQUE_MARKER`` during the lookup, and within four periods and 600 host
 words below.
 
@@ -1161,3 +1170,40 @@ transfers, 334 bits behind ten gates. The lane clocks' groups were predicted at
 The final repair of release 3.0 also recovers power on paths with setup slack
 beyond its margin, by smaller or slower cells, with the margins of the release
 kept at both corners. The budget did not count that lever.
+
+Release 3.1: three mends of the release 3.0 RTL
+-----------------------------------------------
+
+Release 3.1 is release 3.0 with three faults of its RTL mended, built as a
+functional ECO on the routed release 3.0 database. Ports, pins, outline,
+rates, latency, interleaver delays, registers and the power goal stay as
+in release 3.0, and ``REVISION`` reads 0x00000300 as there. Three behaviours
+at the ports change, each as the section named gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Given in
+   * - When the second re-slip request of a mode 1 attempt is sent
+     - Lookup (release 1.1) and Bring-up time in mode 1
+   * - Where Hunt resumes after a missed marker
+     - Marker lock
+   * - The locked bit of a lane in reset
+     - ``STATUS`` in the Accentor-ILV interface manual, Registers
+
+The distance to the next marker is a 25-bit register of ``cclk`` behind a
+clock gate of its own, which opens only during steps 4 and 5 of an attempt,
+its lookup and the quiet-row count after it, so it adds no clock power in
+steady traffic. A lane's locked bit is masked in the core by the lane's
+synchronised in-reset status, which reaches the core without a lane clock.
+
+The RTL change is ``eco/fixes_rtl.patch`` and the bench change
+``eco/fixes_bench.patch``, applied after release 3.0's patches to a source
+copy of release 3.1's own. The ECO takes the stage of release 1.1 on the final
+release 3.0 database: synthesis steered by the choices of release 3.0's, the
+comparison of the two netlists, the new cells placed beside the logic they
+join, the gated flops on a net of the core tree one level above its leaves,
+the new flops in the core scan chains, repair, route and release 3.0's own
+repair on extracted parasitics. ``signoff/accentor_ilv_3_1.toml`` signs it off
+with release 3.0's goals and a frozen table against the release 3.0 layout.

@@ -73,7 +73,7 @@
              end
          end
          return word;
-@@ -842,19 +852,22 @@ module accentor_ilv_tb;
+@@ -842,21 +852,28 @@ module accentor_ilv_tb;
          return (periods * real'(period_bits) / 25.0 + words) * 363.0 / 340.0;
      endfunction
  
@@ -95,11 +95,29 @@
      endtask
  
 -    task automatic watch_lookup(int limit, bit read_table, logic [15:0] valid_expected, string when, real bound = 0.0);
-+    task automatic watch_lookup(int limit, bit read_table, logic [15:0] valid_expected, string when, real bound = 0.0, int burst = 1);
++    task automatic watch_lookup(int limit, bit read_table, logic [15:0] valid_expected, string when, real bound = 0.0, int burst = 1,
++                                int rewrite_gap = 0);
          logic [31:0] status;
          logic [31:0] lane_status;
++        logic [31:0] thresholds;
++        longint rewritten;
++        int rewrites;
          int start;
-@@ -928,9 +941,11 @@ module accentor_ilv_tb;
+         int entry;
+         longint first;
+@@ -881,6 +898,11 @@ module accentor_ilv_tb;
+         aligned_cycle = -1;
+         previous_poll = cycle;
+         poll_gap = 0;
++        rewritten = cycle - rewrite_gap;
++        rewrites = 0;
++        if (rewrite_gap > 0) begin
++            cfg_read(ADDRESS_LOCK_THRESHOLDS, thresholds);
++        end
+         while (sessions_identified == start && cycle - first < limit) begin
+             if (bound > 0.0) begin
+                 cfg_read(ADDRESS_STATUS, lane_status);
+@@ -928,11 +950,39 @@ module accentor_ilv_tb;
                  end
              end
              if (read_table) begin
@@ -111,31 +129,59 @@
 +                    entry = (entry + 1) % 16;
 +                    table_reads += busy;
 +                end
++            end
++
++            // thresholds written back unchanged
++            if (rewrite_gap > 0 && lookups_seen > 0 && !session) begin
++                while (cycle - rewritten < rewrite_gap && !session) begin
++                    step();
++                end
++                if (!session) begin
++                    rewritten = cycle;
++                    cfg_write(ADDRESS_LOCK_THRESHOLDS, thresholds);
++                    rewrites++;
++                end
++            end
++        end
++
++        // traffic can start and be identified while a write is out, between two polls
++        if (bound > 0.0 && aligned_cycle < 0) begin
++            cfg_read(ADDRESS_STATUS, lane_status);
++            if (lane_status[4]) begin
++                aligned_cycle = cycle;
++            end
++            if (cycle - previous_poll > poll_gap) begin
++                poll_gap = cycle - previous_poll;
              end
          end
++        if (rewrite_gap > 0) begin
++            $display("%s: %0d threshold writes", when, rewrites);
++        end
          if (sessions_identified == start) begin
-@@ -950,7 +965,7 @@ module accentor_ilv_tb;
+             fail($sformatf("%s: no correct traffic within %0d cycles", when, limit));
+         end else begin
+@@ -950,7 +1000,7 @@ module accentor_ilv_tb;
      endtask
  
      // table and lane map in mode 0, then bit 2, all before the block aligns
 -    task automatic table_bring_up(int limit, string when, bit read_table = 1'b0);
-+    task automatic table_bring_up(int limit, string when, bit read_table = 1'b0, int burst = 1);
++    task automatic table_bring_up(int limit, string when, bit read_table = 1'b0, int burst = 1, int rewrite_gap = 0);
          logic [63:0] numbers;
          logic [15:0] valid;
          int source [16];
-@@ -967,9 +982,9 @@ module accentor_ilv_tb;
+@@ -967,9 +1017,9 @@ module accentor_ilv_tb;
          expected_numbers(1'b1, numbers, valid);
  
          // a table that does not read back is not read again. Alignment must follow lock within three marker periods
 -        // and 600 host words, or four below a spacing of 1,300 symbols.
-+        // and 600 host words, or four below a spacing of 1,300 symbols, and below 1,450 with table reads.
++        // and 600 host words, or four below a spacing of 1,300 symbols, and below 1,550 with table reads.
          watch_lookup(limit, read_table && error_count == errors_before, valid, when,
 -                     marker_periods_cycles((spacing >= 1300) ? 3.0 : 4.0, 600.0));
-+                     marker_periods_cycles((spacing >= ((burst > 1) ? 1450 : 1300)) ? 3.0 : 4.0, 600.0), burst);
++                     marker_periods_cycles((spacing >= ((burst > 1) ? 1550 : 1300)) ? 3.0 : 4.0, 600.0), burst, rewrite_gap);
      endtask
  
      // a write whose data word goes out a fixed time after host lane 0 starts a marker period
-@@ -996,20 +1011,23 @@ module accentor_ilv_tb;
+@@ -996,20 +1046,23 @@ module accentor_ilv_tb;
          end
      endtask
  
@@ -163,7 +209,7 @@
          run_cycles(4);
          cfg_write(ADDRESS_MARKER_SPACING, spacing);
      endtask
-@@ -2145,6 +2163,261 @@ module accentor_ilv_tb;
+@@ -2145,6 +2198,265 @@ module accentor_ilv_tb;
          expect_errors(0, 0, "after a lane reset during the lookup");
      endtask
  
@@ -181,9 +227,10 @@
 +    endtask
 +
 +    task automatic test_mode1_bringup();
-+        int spacings [10] = '{1199, 1176, 1204, 1139, 1300, 2000, 1342, 1372, 1000, 1450};
-+        real latest_ns [10] = '{43.0, 43.0, 43.0, 20.0, 43.0, 43.0, 43.0, 43.0, 43.0, 43.0};
-+        int bursts [10] = '{1, 1, 1, 1, 1, 1, 8, 8, 8, 8};
++        int spacings [12] = '{1199, 1176, 1204, 1139, 1300, 2000, 1342, 1372, 1000, 1550, 33000, 1266};
++        real latest_ns [12] = '{43.0, 43.0, 43.0, 20.0, 43.0, 43.0, 43.0, 43.0, 43.0, 43.0, 43.0, 43.0};
++        int bursts [12] = '{1, 1, 1, 1, 1, 1, 8, 8, 8, 8, 1, 1};
++        int rewrite_gaps [12] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 18};
 +        real worst [3] = '{0.0, 0.0, 0.0};
 +        real delay_ns [4];
 +        real periods;
@@ -195,6 +242,9 @@
 +            when = $sformatf("mode 1 at %0d symbols, %0.0f ns", spacings[index], latest_ns[index]);
 +            if (bursts[index] > 1) begin
 +                when = {when, ", table reads"};
++            end
++            if (rewrite_gaps[index] > 0) begin
++                when = {when, $sformatf(", threshold writes %0d cycles apart", rewrite_gaps[index])};
 +            end
 +
 +            // every reset is asserted while the streams take the new spacing and layout, so that each case starts as
@@ -215,7 +265,7 @@
 +
 +            sessions = sessions_identified;
 +            bring_up_words = -1.0;
-+            table_bring_up(int'(marker_periods_cycles(9.0, 600.0)), when, bursts[index] > 1, bursts[index]);
++            table_bring_up(int'(marker_periods_cycles(9.0, 600.0)), when, bursts[index] > 1, bursts[index], rewrite_gaps[index]);
 +            if (sessions_identified != sessions) begin
 +                falls_allowed = 1'b0;
 +                check_lookup(when);
@@ -425,13 +475,13 @@
      // set-up of each run
      initial begin
          int identity [16] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
-@@ -2258,6 +2531,28 @@ module accentor_ilv_tb;
+@@ -2258,6 +2570,28 @@ module accentor_ilv_tb;
                      end
                  end
              end
 +            "mode1_bringup": begin
 +                release_1_0_run = 1'b0;
-+                watchdog_cycles = 60000;
++                watchdog_cycles = 120000;
 +                streams.unique_from_table = 1'b1;
 +                streams.unique_bits = OWN_UNIQUE;
 +            end
@@ -454,7 +504,7 @@
              default: begin
                  $display("BENCH FAIL unknown test %s", test_name);
                  $finish;
-@@ -2285,6 +2580,9 @@ module accentor_ilv_tb;
+@@ -2285,6 +2619,9 @@ module accentor_ilv_tb;
              "entry_swap": test_entry_swap();
              "modes": test_modes();
              "table_resets": test_table_resets();
@@ -489,7 +539,7 @@
  
  The reference model (``reference_model``) gives the line words of both line
  lanes from the FEC-lane streams: symbol mapping with the split symbols first,
-@@ -227,6 +230,41 @@ Runs
+@@ -227,6 +230,45 @@ Runs
         cycle after the reset ends, a new lookup. A lane reset during a lookup
         cuts it short, clears busy and the valid bits and sets no error.
       - 22
@@ -497,15 +547,19 @@
 +     - Mode 1 bring-up, each case from all resets with the table, the lane
 +       map and then ``CONTROL`` written as software does. Host lane 3 is
 +       earliest and host lane 0 latest, with its FEC lanes spread over three
-+       more words. The cases are 43 ns of skew at 1,176, 1,199, 1,204, 1,300
-+       and 2,000 symbols, 20 ns at 1,139 symbols, and 43 ns at 1,000, 1,342,
-+       1,372 and 1,450 symbols with bursts of eight table reads while the
-+       lookup is busy. Each case aligns within the bring-up time from lock with one
-+       lookup, no error and correct traffic. Prints the worst bring-up in
-+       marker periods below 1,300 symbols, from 1,300 and with table reads as
++       more words. The cases are 43 ns of skew at 1,176, 1,199, 1,204, 1,300,
++       2,000 and 33,000 symbols, 20 ns at 1,139 symbols, and 43 ns at 1,000,
++       1,342, 1,372 and 1,550 symbols with bursts of eight table reads while
++       the lookup is busy. In the last case, at 1,266 symbols and 43 ns,
++       ``LOCK_THRESHOLDS`` is written back unchanged every 18 cycles from the
++       first busy read until ``line_valid`` rises, so that a settings transfer
++       runs when the second re-slip request is due. Each case aligns within
++       the bring-up time from lock with one lookup, no error and correct
++       traffic. Prints the worst bring-up in marker periods below 1,300
++       symbols, from 1,300 and with table reads as
 +       ``FIGURE mode1_bringup_periods``, ``mode1_bringup_periods_from_1300``
 +       and ``mode1_bringup_periods_table_reads``.
-+     - 32, 39
++     - 32, 39, 62 to 65
 +   * - ``relock_slip``
 +     - Lock at two matches and unlock at one miss, with a lane map that the
 +       lanes do not meet, so that the block does not align in between. Just
@@ -531,7 +585,7 @@
  
  A bench holds at most twelve runs, so the sign-off configuration splits them
  between two benches of the same top. Coverage and mutants count only the main
-@@ -234,8 +272,9 @@ bench at a release, so it holds the runs that reach the most logic:
+@@ -234,8 +276,9 @@ bench at a release, so it holds the runs that reach the most logic:
  ``workload``, ``table_traffic``, ``modes``, ``table_resets``, ``lane_swap``,
  ``unique_error``, ``bad_table``, ``entry_swap``, ``skew43``, ``lock``,
  ``settings`` and ``config``. The second bench holds ``latency``, ``skew55``,

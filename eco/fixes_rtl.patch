@@ -47,15 +47,17 @@
      reg        active;
      reg  [3:0] pipe_valid;
      reg  [2:0] pipe_even;
-@@ -265,6 +272,8 @@ module deskew_control (
+@@ -265,7 +272,9 @@ module deskew_control (
              WAIT_QUIET: begin
                  if (stop) begin
                      state_next = WAIT_LOCK;
+-                end else if (!marker_seen && status_valid[0] && quiet_rows == 7'd63) begin
 +                end else if (after_lookup && marker_near) begin
 +                    state_next = WAIT_MARKER;
-                 end else if (!marker_seen && status_valid[0] && quiet_rows == 7'd63) begin
++                end else if (!marker_seen && ((status_valid[0] && quiet_rows == 7'd63) || quiet_rows[6]) && (!after_lookup || settings_busy == 4'd0)) begin
                      state_next = RESLIP;
                  end
+             end
 @@ -319,6 +328,7 @@ module deskew_control (
              reslip_request <= 1'b0;
              quiet_rows <= 7'd0;
@@ -64,7 +66,19 @@
          end else begin
              state <= state_next;
              reslip_request <= (state == WAIT_QUIET) & (state_next == RESLIP);
-@@ -346,6 +356,43 @@ module deskew_control (
+@@ -335,9 +345,10 @@ module deskew_control (
+                 end
+             endcase
+ 
++            // the count stops at 64 while a request after a lookup waits for an idle handshake
+             if (state != WAIT_QUIET || marker_seen) begin
+                 quiet_rows <= 7'd0;
+-            end else if (status_valid[0]) begin
++            end else if (status_valid[0] && !quiet_rows[6]) begin
+                 quiet_rows <= quiet_rows + 7'd1;
+             end
+ 
+@@ -346,6 +357,43 @@ module deskew_control (
              end else if (reslip_wait != 2'd3) begin
                  reslip_wait <= reslip_wait + 2'd1;
              end
@@ -80,8 +94,8 @@
 +    // distance to the earliest lane's next marker, counted down in 1/32 symbol from the first
 +    // buffer hold at 75 a cycle for the 74.9 of 340/363 host words; after a lookup the second
 +    // re-slip request must reach every lane before that marker, so it leaves only while more
-+    // than 32 host words remain
-+    localparam [24:0] MARKER_MARGIN = 25'd2560;
++    // than 48 host words remain and no settings transfer runs
++    localparam [24:0] MARKER_MARGIN = 25'd3840;
 +    localparam [24:0] CYCLE_DISTANCE = 25'd75;
 +
 +    reg  [24:0] marker_distance;
@@ -108,7 +122,7 @@
          end
      end
  
-@@ -516,7 +563,7 @@ module deskew_control (
+@@ -516,7 +564,7 @@ module deskew_control (
      // numbers at the edge that clears its locked bit, which the core sees only after
      // the synchroniser
      integer index;
