@@ -464,29 +464,30 @@ drop-runs-fault:
 
 # the whole sign-off: layout to GDS with the ECO stage, the views, the checksum of the 1.0 layout, the
 # sign-off command, the own checks, then the scan-enable and buffer reports and the hand-off folder;
-# then release 1.1, whose layout is built from the 1.0 database while the 1.0 sign-off runs, with its
-# own sign-off, checks and hand-off; beside all of it release 2.0, built from its own netlist, and
-# release 2.1 on its database, each with its sign-off, checks and hand-off; and release 3.0's full
-# build once release 1.1's layout is done, so that no more than two layouts run at once. The patched
-# sources are written once, ahead of all. Each part runs to its end, and the target fails if any did.
+# beside it the full builds of releases 2.0 and 3.0 against their checksums, and release 3.1 as an ECO
+# on the 3.0 database. The sign-offs of 2.0, 3.0 and 3.1 follow with their own checks, never more
+# than two at once, so that the machine's memory holds them. The patched sources are written once,
+# ahead of all. Each part runs to its end, and the target fails if any did. The ECO of release 1.1
+# and the metal-only change of release 2.1 are not part of it.
 .PHONY: signoff signoff-release signoff-lane-id own-checks
 
-signoff: eco views eco-rtl rel21-rtl rel3-rtl
-	mkdir -p $(LANE_ID_DIR) $(REL2_BUILD) $(REL21_BUILD) $(REL3_BUILD)
+signoff: eco views eco-rtl rel3-rtl rel31-rtl
+	mkdir -p $(REL2_BUILD) $(REL3_BUILD) $(REL31_BUILD)
 	status=0; \
 	$(MAKE) rebuild-check || status=1; \
-	$(MAKE) eco-layout > $(LANE_ID_DIR)/layout.log 2>&1 & layout=$$!; \
-	{ $(MAKE) rel2-layout && $(MAKE) rebuild-check-2 && $(MAKE) rel21-synth && $(MAKE) rel21-layout \
-		&& { $(MAKE) signoff-2-only; rel2=$$?; $(MAKE) signoff-2-1-only && exit $$rel2; }; } \
-		> $(REL2_BUILD)/signoff.log 2>&1 & rel2=$$!; \
+	{ $(MAKE) rel2-layout && $(MAKE) rebuild-check-2; } > $(REL2_BUILD)/layout.log 2>&1 & rel2=$$!; \
+	{ $(MAKE) rel3-layout && $(MAKE) rebuild-check-3 && $(MAKE) rel31-synth && $(MAKE) rel31-layout \
+		&& $(MAKE) rebuild-check-3-1; } > $(REL31_BUILD)/layout.log 2>&1 & rel31=$$!; \
 	$(MAKE) signoff-release || status=1; \
-	wait $$layout || { tail -n 30 $(LANE_ID_DIR)/layout.log; status=1; }; \
-	{ $(MAKE) rel3-layout && $(MAKE) rebuild-check-3 && $(MAKE) signoff-3-only; } > $(REL3_BUILD)/signoff.log 2>&1 & rel3=$$!; \
-	$(MAKE) signoff-lane-id || status=1; \
-	wait $$rel2 || status=1; \
+	wait $$rel2 && rel2=0 || { tail -n 30 $(REL2_BUILD)/layout.log; status=1; rel2=1; }; \
+	wait $$rel31 && rel31=0 || { tail -n 30 $(REL31_BUILD)/layout.log; status=1; rel31=1; }; \
+	{ [ $$rel31 -eq 0 ] && $(MAKE) signoff-3-1-only; } > $(REL31_BUILD)/signoff.log 2>&1 & last=$$!; \
+	{ [ $$rel2 -eq 0 ] && $(MAKE) signoff-2-only; } > $(REL2_BUILD)/signoff.log 2>&1 || status=1; \
 	cat $(REL2_BUILD)/signoff.log; \
-	wait $$rel3 || status=1; \
+	{ [ $$rel31 -eq 0 ] && $(MAKE) signoff-3-only; } > $(REL3_BUILD)/signoff.log 2>&1 || status=1; \
 	cat $(REL3_BUILD)/signoff.log; \
+	wait $$last || status=1; \
+	cat $(REL31_BUILD)/signoff.log; \
 	exit $$status
 
 signoff-release:
@@ -1102,3 +1103,169 @@ RELEASE_3_0_DEF_SHA256 := a29463969b689c1f75723f3e37e479ec73e64f37afbea5861672c3
 
 rebuild-check-3:
 	echo "$(RELEASE_3_0_DEF_SHA256)  $(REL3_FINAL_DEF)" | sha256sum --check
+
+# release 3.1: release 3.0 with three faults of its RTL mended, as a functional ECO on the routed
+# release 3.0 database: its own source copy with 3.0's patches and then its own, synthesis steered by
+# the choices of 3.0's, the comparison of the two netlists, and the ECO stage of release 1.1 with its
+# repair on the 3.0 database
+REL31_BUILD := $(BUILD)/rel31
+REL31_SOURCE := $(REL31_BUILD)/src
+REL31_PATCHES := $(REL3_PATCHES) eco/fixes_bench.patch eco/fixes_rtl.patch
+REL31_APPLIED := $(REL31_SOURCE)/patches.txt
+REL31_RTL_FILES := $(addprefix $(REL31_SOURCE)/,$(RTL_FILES))
+REL31_CHOICES_DIR := $(REL31_BUILD)/synth_3_0
+REL31_CHOICES := $(REL31_CHOICES_DIR)/choices.txt
+REL31_SYNTH_DIR := $(REL31_BUILD)/synth
+REL31_NETLIST := $(REL31_SYNTH_DIR)/$(DESIGN).v
+REL31_EDITS := $(REL31_BUILD)/edits.txt
+REL31_FLOW_DIR := $(REL31_BUILD)/flow
+REL31_RESULTS := $(REL31_FLOW_DIR)/results/asap7/$(DESIGN)/fixes
+REL31_FINAL_DIR := $(REL31_FLOW_DIR)/final
+REL31_FINAL_DEF := $(REL31_FINAL_DIR)/$(DESIGN).def
+REL31_RUN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_3_1.mk) \
+	WORK_HOME=$(abspath $(REL31_FLOW_DIR)) NUM_CORES=$(TOOL_THREADS) $(FLOW_TOOL_VARS) FLOW_VARIANT=fixes
+REL31_MAKE = $(MAKE) BUILD=$(REL31_BUILD) FLOW_CONFIG=flow/config_3.mk RTL_FILES="$(REL31_RTL_FILES)" \
+	FINAL_DIR=$(REL31_FINAL_DIR) TARGET_LIMITS="$(REL2_TARGET_LIMITS)" \
+	TARGET_REPORTS="--scan-enable $(REL31_BUILD)/scan_enable/report.txt --census $(REL31_BUILD)/census/census.txt" \
+	HANDOFF_SPARES=1 VIEW_FIXES=1 SCAN_REPORT=$(REL31_FLOW_DIR)/logs/asap7/$(DESIGN)/fixes/7_fixes.log \
+	CENSUS_PLACED_DEF=$(REL3_BUILD)/flow/results/asap7/$(DESIGN)/base/3_place.def
+
+.PHONY: rel31-rtl rel31-synth rel31-layout
+
+rel31-rtl: $(REL31_APPLIED)
+
+$(REL31_APPLIED): $(REL31_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tests/reset_tb.sv tests/scan_tb.sv
+	$(call SOURCE_COPY,$(REL31_SOURCE),$(REL31_PATCHES))
+
+# the 3.0 sources again, for the choices of their synthesis; the netlist must be release 3.0's
+$(REL31_CHOICES): $(REL3_APPLIED) tools/eco_synth.tcl
+	test -f $(REL3_BUILD)/synth/$(DESIGN).v || { echo "rel31-synth: no release 3.0 netlist"; exit 1; }
+	rm -rf $(REL31_CHOICES_DIR)
+	mkdir -p $(REL31_CHOICES_DIR)
+	$(call SYNTHESIZE_LIKE,$(REL31_CHOICES_DIR),$(addprefix $(REL3_SOURCE)/,$(RTL_FILES)),)
+	cmp $(REL31_CHOICES_DIR)/$(DESIGN).v $(REL3_BUILD)/synth/$(DESIGN).v \
+		|| { echo "rel31-synth: the 3.0 sources no longer give the release 3.0 netlist"; exit 1; }
+
+rel31-synth: $(REL31_NETLIST)
+
+$(REL31_NETLIST): $(REL31_APPLIED) $(REL31_CHOICES) $(SYNTH_SDC)
+	rm -rf $(REL31_SYNTH_DIR)
+	mkdir -p $(REL31_SYNTH_DIR)
+	$(call SYNTHESIZE_LIKE,$(REL31_SYNTH_DIR),$(REL31_RTL_FILES),$(REL31_CHOICES))
+
+# endpoints whose logic changed, and the cells and connections that bring the new logic into the
+# release 3.0 layout
+$(REL31_EDITS): $(REL31_NETLIST) $(REL3_FINAL_DEF) flow/eco_changes.py
+	python3 flow/eco_changes.py --old $(REL3_BUILD)/synth/$(DESIGN).v --new $(REL31_NETLIST) \
+		--layout $(REL3_FINAL_DIR)/$(DESIGN).v --prefix fixes_ \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) --edits $@.partial \
+		> $(REL31_BUILD)/changes.log
+	head -n 1 $(REL31_BUILD)/changes.log
+	mv $@.partial $@
+
+# the edits on the final 3.0 database with the margins of release 1.1's ECO, to a routed and filled
+# layout, and the release's own ECO stage on extracted parasitics after it. Setup is repaired to
+# 40 ps before the route, below the 48 ps of release 3.0's own worst path there and the 44 ps that
+# three calls of the repair give the new distance count: at 60 and 45 ps a fourth call buffered
+# 581 and 406 nets of release 3.0 that the change does not touch
+FIXES_SETUP_MARGIN := 40
+
+rel31-layout: $(REL31_FINAL_DEF)
+
+$(REL31_FINAL_DEF): $(REL31_EDITS) flow/lane_id_eco.tcl flow/scan_nets.tcl flow/eco.tcl flow/config_3_1.mk
+	rm -rf $(REL31_FLOW_DIR)
+	mkdir -p $(REL31_RESULTS) $(REL31_FINAL_DIR)
+	for kind in odb sdc spef; do \
+		cp $(REL3_FINAL_DIR)/$(DESIGN).$$kind $(REL31_RESULTS)/6_final.$$kind; \
+	done
+	$(REL31_RUN_FLOW) $(LANE_ID_TOOL_VARS) LANE_ID_EDITS=$(abspath $(REL31_EDITS)) \
+		LANE_ID_SETUP_MARGIN=$(FIXES_SETUP_MARGIN) LANE_ID_HOLD_MARGIN=$(LANE_ID_HOLD_MARGIN) \
+		LANE_ID_CLOCK_LEAD=$(LANE_ID_CLOCK_LEAD) LANE_ID_DENSITY=$(LANE_ID_DENSITY) run RUN_SCRIPT=$(abspath flow/lane_id_eco.tcl) RUN_LOG_NAME_STEM=7_fixes
+	$(REL31_RUN_FLOW) do-6_report
+	$(REL31_RUN_FLOW) $(FIXES_ROUTED_REPAIR_VARS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=8_fixes_repair
+	$(REL31_RUN_FLOW) do-6_report do-gds
+	for kind in odb def gds v spef; do \
+		cp $(REL31_RESULTS)/6_final.$$kind $(REL31_FINAL_DIR)/$(DESIGN).$$kind; \
+	done
+	cp $(REL31_RESULTS)/6_1_fill.sdc $(REL31_FINAL_DIR)/$(DESIGN).sdc
+	PICTURE_DEF=$(REL31_FINAL_DEF) PICTURE_FILE=$(REL31_FINAL_DIR)/$(DESIGN).png $(PICTURE) flow/place_picture.tcl
+	PICTURE_DEF=$(REL31_FINAL_DEF) PICTURE_CELLS=$(REL31_RESULTS)/lane_id_added.txt \
+		PICTURE_FILE=$(REL31_FINAL_DIR)/$(DESIGN)_added.png $(PICTURE) flow/lane_id_picture.tcl
+	convert \( $(REL31_FINAL_DIR)/$(DESIGN).png -resize 250x \) \( $(REL31_FINAL_DIR)/$(DESIGN)_added.png \
+		-fill '#ff3030' -fuzz 10% -opaque '#808080' -resize 250x \) +append -colors 64 $(REL31_FINAL_DIR)/$(DESIGN)_small.png
+
+# release 3.1's final layout against the checksum of the build that took its record (run record
+# r10_fixes)
+RELEASE_3_1_DEF_SHA256 := 8e809a2c966220a6f9a15714cc005746a52da0260c357bbc8699a03a722fb16c
+.PHONY: rebuild-check-3-1
+
+rebuild-check-3-1:
+	echo "$(RELEASE_3_1_DEF_SHA256)  $(REL31_FINAL_DEF)" | sha256sum --check
+
+# the frozen table's list of release 3.0 cells that the ECO removed or moved
+.PHONY: rel31-frozen-except
+
+rel31-frozen-except: $(REL31_FINAL_DEF)
+	python3 scripts/frozen_except.py $(REL3_FINAL_DEF) $(REL31_FINAL_DEF) signoff/$(DESIGN)_3_1_whole_run.toml
+
+# the sign-off of release 3.1, its whole-run power and its own checks, once its layout stands
+.PHONY: signoff-3-1 signoff-3-1-only rel31-power
+
+signoff-3-1-only:
+	signoff run signoff/$(DESIGN)_3_1.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_3_1
+	$(MAKE) rel31-checks
+	$(MAKE) rel31-power
+
+rel31-power:
+	mkdir -p $(POWER_BUDGET_DIR)
+	signoff run signoff/$(DESIGN)_3_1_whole_run.toml --only power -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(DESIGN)_3_1_whole_run
+	$(call POWER_BUDGET,$(BUILD)/signoff/$(DESIGN)_3_1,$(REL31_FINAL_DEF),$(REL31_BUILD)/census/census.txt,$(POWER_BUDGET_DIR)/window_3_1.txt)
+	$(call POWER_BUDGET,$(BUILD)/signoff/$(DESIGN)_3_1_whole_run,$(REL31_FINAL_DEF),$(REL31_BUILD)/census/census.txt,$(POWER_BUDGET_DIR)/whole_3_1.txt)
+	grep -A 12 '^Power by the command' $(POWER_BUDGET_DIR)/window_3_1.txt $(POWER_BUDGET_DIR)/whole_3_1.txt
+
+signoff-3-1: rel31-rtl rel31-synth
+	$(MAKE) rel31-layout
+	$(MAKE) signoff-3-1-only
+
+# own checks of release 3.1, against release 2.0 as for release 3.0
+REL31_SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)_3_1
+REL31_REFERENCE_DIR := $(REL31_BUILD)/reference_2_0
+REL31_OWN = $(REL31_MAKE) -o $(REL31_FINAL_DEF) TARGETS_TYPICAL=1 TARGETS_REFERENCE=$(REL31_REFERENCE_DIR)/targets \
+	CENSUS_REFERENCE=$(REL31_REFERENCE_DIR)/census/census.txt CENSUS_BOUNDS=hold_macro
+
+.PHONY: rel31-reference rel31-targets rel31-checks
+
+rel31-reference:
+	$(MAKE) rel3-reference REL3_REFERENCE_DIR=$(REL31_REFERENCE_DIR)
+
+rel31-targets: rel31-reference
+	$(REL31_OWN) scan-enable buffer-census
+	$(REL31_OWN) targets TARGETS_DB=$(REL31_FINAL_DIR)/$(DESIGN).odb \
+		TARGETS_SPEF_slow=$(REL31_FINAL_DIR)/$(DESIGN).spef TARGETS_SPEF_fast=$(REL31_FINAL_DIR)/$(DESIGN).spef
+
+rel31-checks: rel31-reference
+	test -f $(REL31_FINAL_DEF) || { echo "rel31-checks: no release 3.1 layout at $(REL31_FINAL_DEF)"; exit 1; }
+	rm -rf $(REL31_BUILD)/views $(REL31_BUILD)/handoff
+	$(REL31_OWN) scan-enable buffer-census
+	$(REL31_OWN) own-checks handoff
+	$(REL31_OWN) -j 4 views-read
+	$(REL31_OWN) drop-runs DROP_ACTIVITY=$(REL31_SIGNOFF_DIR)/activity/activity.tcl
+
+# the three runs of the mended bench on the release 3.0 RTL, each of which must fail there
+FIXES_FAULT_DIR := $(REL31_BUILD)/bench_fault
+FIXES_RUNS := mode1_bringup relock_slip reset_stopped
+.PHONY: fixes-bench-fault
+
+fixes-bench-fault: $(REL31_APPLIED) $(REL3_APPLIED)
+	rm -rf $(FIXES_FAULT_DIR)
+	mkdir -p $(FIXES_FAULT_DIR)
+	cp -r $(REL3_SOURCE)/rtl $(REL31_SOURCE)/tb $(REL3_SOURCE)/models $(FIXES_FAULT_DIR)/
+	$(VERILATE_BENCH) --Mdir $(FIXES_FAULT_DIR)/obj $(addprefix $(FIXES_FAULT_DIR)/,$(BENCH_FILES) $(RTL_FILES)) \
+		$(FIXES_FAULT_DIR)/models/*.v $(KIT_SEQUENTIAL_MODELS) > $(FIXES_FAULT_DIR)/build.log 2>&1 || { tail -n 20 $(FIXES_FAULT_DIR)/build.log; exit 1; }
+	for test in $(FIXES_RUNS); do \
+		$(FIXES_FAULT_DIR)/obj/Vaccentor_ilv_tb +verilator+seed+1 +test=$$test +period_ns=0.8815 > $(FIXES_FAULT_DIR)/$$test.log 2>&1; \
+		if grep -q '^BENCH PASS' $(FIXES_FAULT_DIR)/$$test.log && ! grep -q '^BENCH FAIL' $(FIXES_FAULT_DIR)/$$test.log; then \
+			echo "fixes-bench-fault: $$test passed on the release 3.0 RTL"; exit 1; fi; \
+		grep -m 2 -E 'BENCH FAIL|ERROR|error' $(FIXES_FAULT_DIR)/$$test.log; \
+	done
+	@echo "fixes-bench-fault: $(FIXES_RUNS) failed on the release 3.0 RTL, as they must"

@@ -549,6 +549,16 @@ proc leaf_nets {root} {
     return $leaves
 }
 
+# nets under don't-touch, such as the scan enable tree of a later release, take the new pins all the
+# same and are held again before the repair
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend held_nets $net
+        $net setDoNotTouch 0
+    }
+}
+
 # clock pins join the leaf whose registers lie nearest, at most a few new pins a leaf, so that no
 # leaf buffer takes much more load than the tree builder gave it
 set leaf_registers {}
@@ -843,6 +853,9 @@ foreach gate $new_gates {
         [$gate getName] [[$clock_pin getNet] getName] [lindex [dict get $tree_nets [$clock_pin getNet]] 0] $late $early]
 }
 global_connect
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 
 # repair as the release's own ECO stage does, with the scan enable free for its slew; no placed cell
 # moves, and the old cells are held for the slew and hold repair, so that only the new logic and the
