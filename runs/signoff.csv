@@ -74,6 +74,25 @@ accentor_ilv_3,setup_slack_ns,0.066717
 accentor_ilv_3,synth_cells,56464
 accentor_ilv_3,timed_endpoints,64163
 accentor_ilv_3,wire_length_um,525516
+accentor_ilv_3_1,bench_cycles,7170
+accentor_ilv_3_1,bench_interleaver_delay_max_ns,141.05
+accentor_ilv_3_1,bench_interleaver_delay_ns,140.05
+accentor_ilv_3_1,bench_line_gbps,453.77
+accentor_ilv_3_1,bench_lookup_busy_cycles,372
+accentor_ilv_3_1,bench_table_line_gbps,453.77
+accentor_ilv_3_1,cell_area_um2,10049.5
+accentor_ilv_3_1,core_area_um2,34891.9
+accentor_ilv_3_1,die_area_um2,35782.4
+accentor_ilv_3_1,excepted_endpoints,1072
+accentor_ilv_3_1,exceptions,40
+accentor_ilv_3_1,hold_slack_ns,0.009208
+accentor_ilv_3_1,max_delays_ns,0.6
+accentor_ilv_3_1,period_ns,0.8815
+accentor_ilv_3_1,power_mw,122.695
+accentor_ilv_3_1,setup_slack_ns,0.064549
+accentor_ilv_3_1,synth_cells,57138
+accentor_ilv_3_1,timed_endpoints,64269
+accentor_ilv_3_1,wire_length_um,540661
 accentor_ilv_lane_id,bench_cycles,7170
 accentor_ilv_lane_id,bench_interleaver_delay_max_ns,141.05
 accentor_ilv_lane_id,bench_interleaver_delay_ns,140.05
