@@ -711,6 +711,69 @@ gates. ``make rel3-checks`` read them as a top does:
      - +9.44
      - 74, each with its reason
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with three faults of its RTL mended
+(Accentor-ILV specification, Release 3.1), built as a functional ECO on the
+routed release 3.0 database. ``REVISION`` reads 0x00000300 as in release 3.0,
+so software cannot tell the two apart by that register. ``make signoff-3-1``
+builds it under ``build/rel31/``, runs the sign-off of
+``signoff/accentor_ilv_3_1.toml`` and writes the hand-off into
+``build/rel31/handoff/``. For the top it changes the following:
+
+* The outline, ports, pins and pin order, the clock trees and every placed
+  cell of release 3.0 but the 247 that the change replaced and 3 that moved
+  are release 3.0's, and the sign-off's frozen table compares them with
+  release 3.0's final DEF. The LEF view is release 3.0's.
+* The GDS, netlist and SPEF are new, with 462 cells added, 247 removed and 36
+  resized. The spare cells are release 3.0's, none taken.
+* The Liberty and SDC views keep release 3.0's pins, arcs and form, with new
+  figures. The mean register arrivals from which the views count their port
+  budgets move by at most 0.3 ps at SS and 0.2 ps at FF from release 3.0's.
+* At the ports, three behaviours change. Mode 1 aligns within its bring-up
+  time at every legal skew and spacing, where release 3.0 never aligned at
+  some spacings (1,176 to 1,204 symbols at 43 ns of skew, for one). A lane
+  whose markers move by a few bits relocks one spacing after the first moved
+  marker that Hunt takes, where release 3.0 could take a period more.
+  ``STATUS`` shows a lane in reset as unlocked, also while its clock is
+  stopped. Software written for release 3.0 needs no change.
+
+The views read as a top reads them (``make rel31-checks``):
+
+.. list-table:: Reading of the SDC views of release 3.1 (ps)
+   :header-rows: 1
+
+   * - View and corner
+     - Worst setup
+     - Worst hold
+     - Unconstrained endpoints
+   * - ``func`` at SS
+     - +57.00
+     - +26.32
+     - 0
+   * - ``func`` at FF
+     - +140.80
+     - +9.44
+     - 0
+   * - ``shift`` at SS
+     - +109.78
+     - +26.32
+     - 75, each with its reason
+   * - ``shift`` at FF
+     - +377.81
+     - +9.44
+     - 75, each with its reason
+
+The shift view's 75th unconstrained end is the test enable of the new clock
+gate. The drop runs read 2.15% on ``VDD`` and 2.20% on ``VSS`` at the flow's
+default activity with the strap feed, 1.21% and 1.69% at the workload's
+activity, and 2.31% and 2.62% at default activity with bumps (estimates).
+The block draws 122.70 mW in the workload's steady window and 118.95 mW over
+the whole run (release 3.0: 122.65 and 118.90 mW), estimates on the memories'
+typical-only views. The distance count's clock gate stays closed in steady
+traffic.
+
 Hand-off views
 --------------
 
