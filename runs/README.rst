@@ -279,3 +279,30 @@ One row per run that decided something. Setup is the worst slack at SS with
      - 0
      - 0
      - 34,892
+   * - ``r10_fixes`` new full build of the mended RTL
+     - working copy ahead of 6ac62af
+     - targets report: cclk insertion 310.0 ps, skew 78.1 ps
+     - +90.9
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 34,892
+   * - ``r10_fixes`` ECO on release 3.0, first RTL version
+     - working copy ahead of 51f8af5
+     - sign-off slack only: hold below the +5 ps goal
+     - +63.6
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 34,892
+   * - ``r10_fixes`` release 3.1, ECO on release 3.0
+     - a3ef687
+     - sign-off, PASS (record taken)
+     - +64.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 34,892
