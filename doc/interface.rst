@@ -254,9 +254,9 @@ Registers
    * - 0x0E
      - ``REVISION`` (release 2.1)
      - read
-     - 0x00000201; release 3.0: 0x00000300
-     - bits 15:8: major release number; bits 7:0: minor release number; bits
-       31:16 read 0
+     - 0x00000201; releases 3.0 and 3.1: 0x00000300
+     - bits 15:8: major release number; bits 7:0: minor release number
+       (release 3.1 reads as release 3.0); bits 31:16 read 0
    * - 0x10 + i
      - ``UNIQUE_MARKER_i`` (release 1.1), i = 0 to 15
      - read, write
@@ -272,8 +272,8 @@ lookup that was cut short they are not defined. ``LANE_NUMBERS_LO`` and
 ``LANE_NUMBERS_HI`` come from one lookup if ``LANE_ID_STATUS`` reads the same
 with busy clear before the first read and after the second. The valid bits of
 ``LANE_ID_STATUS`` are defined only while the busy bit is clear, and read 0 in
-mode 0. ``REVISION`` reads 0x00000201 in release 2.1 and 0x00000300 in release
-3.0, in both identification modes, after any reset and in any state of
+mode 0. ``REVISION`` reads 0x00000201 in release 2.1 and 0x00000300 in releases
+3.0 and 3.1, in both identification modes, after any reset and in any state of
 alignment, and a write to it has no effect. Releases 1.0, 1.1 and 2.0 read 0
 there, as at any unmapped address, so a value of 0 does not tell them apart.
 Software loads the table in mode 0 and then sets ``CONTROL`` bit 2, because a

@@ -134,13 +134,13 @@ Each sub-stream has its own lock state machine.
    * - Verify
      - At each tracked position, one marker spacing later, a match increments
        the count and a miss returns to Hunt. Hunt resumes with the word after
-       the one in which the missed marker was due. When the count reaches the
-       lock threshold, the sub-stream is locked.
+       the one that holds the missed marker's position. When the count
+       reaches the lock threshold, the sub-stream is locked.
    * - Locked
      - A match clears the miss count and a miss increments it. When the miss
        count reaches the unlock threshold, the sub-stream returns to Hunt.
-       Hunt resumes with the word after the one in which the missed marker
-       was due.
+       Hunt resumes with the word after the one that holds the missed
+       marker's position.
 
 The lock and unlock thresholds are in ``LOCK_THRESHOLDS``. A host lane reports
 locked 7 ``lclk`` cycles after all four of its sub-streams are locked, and its
@@ -952,7 +952,7 @@ Release 2.1: a revision register as a metal-only change
 
 Release 2.1 adds the read-only register ``REVISION`` at 0x0E, which reads
 0x00000201: bits 15:8 hold the major release number and bits 7:0 the minor
-one. Every release until 2.0 reads ``ID`` as 0x41494C56 and 0 at 0x0E, so
+one (release 3.1 reads as release 3.0). Every release until 2.0 reads ``ID`` as 0x41494C56 and 0 at 0x0E, so
 software could tell table mode apart only by writing and reading back
 ``CONTROL`` bit 2. A value of 0 at 0x0E still means release 1.0, 1.1 or 2.0.
 Everything else is release 2.0's function, ports and timing (Accentor-ILV
